@@ -1,0 +1,149 @@
+Integration notes
+=================
+
+grimma_tc is the translation fetch and alias cache of one core, and the processor top places
+one instance in each of its twelve cores. It is a flat hard block. Its behaviour at the ports
+is specified in *grimma_tc ports and registers* and its design in *grimma_tc design*. These
+notes give what the processor top needs to place, power, route and connect it.
+
+
+Outline and pins
+----------------
+
+The core is about 159 um wide and 254 um tall (1.6:1 at 52% starting utilization), and the die
+adds about 2 um on each side, so the outline is about 163 um by 258 um. The outline and every
+pin position are fixed at RTL freeze, and the abstract LEF of that release is the one to use.
+The block's origin is the lower left corner of its die.
+
+=========  =====  ====  ====================================================================
+edge       layer  pins  interfaces
+=========  =====  ====  ====================================================================
+west       M4     347   fetch requests and bundles, toward decode
+north      M5     368   L2 lines and firmware operations
+east       M4     72    the two store ports, from the load-store unit
+south      M5     125   page report, APB, clocks, resets, test and scan
+=========  =====  ====  ====================================================================
+
+Each bus is placed along its edge near the logic that registers it. ``clk`` is at the middle of
+the south edge.
+
+
+Routing over the block
+----------------------
+
+The block routes its signals on M2 to M7, and M8 and M9 carry only its power. One third of the
+M7 tracks is left to the processor top, as vertical channels over the full height of the block.
+M7 tracks lie at x = 0.016 + 0.064 n um from the block's origin, and the last 32 tracks of
+every 96 form a channel. Channel k therefore spans about x = 4.08 + 6.144 k to 6.13 + 6.144 k
+um, and about 26 channels cross the block. The channels hold no shape of the block, power vias
+included, and the abstract LEF leaves them open. Everything else on M1 to M7 is blocked in the
+abstract.
+
+
+Power
+-----
+
+The supply pins VDD and VSS are the block's M8 and M9 meshes. The block is fed only through the
+processor's bump pads above it, not along whole straps. It assumes 16 um pads with each rail's
+pads 50 um apart, on a grid aligned to the block's origin.
+
+=====  =============================  ================================================
+rail   pad centres (um)               M9 straps of the rail
+=====  =============================  ================================================
+VDD    x = 25 + 50 i, y = 25 + 50 j   one under every VDD pad column, at x = 25 + 50 i
+VSS    x = 50 + 50 i, y = 50 + 50 j   one under every VSS pad column, at x = 50 + 50 i
+=====  =============================  ================================================
+
+The processor top places every instance unrotated and unmirrored, with its origin on a VSS
+pad centre, so that the pads fall on these points. The block's IR analysis feeds each pad as points
+along the M9 strap under it and holds the static drop below 2.5% of the supply on each rail
+from the pads down. The drop above the pads is the top's share, since the drops of the levels
+add.
+
+
+Clocks and resets
+-----------------
+
+========================  ============================================================
+input                     use
+========================  ============================================================
+``clk``                   core clock, 800 MHz
+``pclk``                  APB clock, 100 MHz, asynchronous to ``clk``
+``rst_n``                 core reset, active low, asynchronous at the pin
+``presetn``               APB reset, active low, asynchronous at the pin
+``scan_en``               scan shift enable, 0 in function
+``test_mode``             1 in the scan modes, bypasses the reset synchronizers
+========================  ============================================================
+
+Both resets are synchronized inside the block on assertion and on release, so they need no
+timing at the pins. Both clocks must keep running through a reset of either domain, because the
+synchronizers and the synchronous resets need clock edges, and each reset must stay low for at
+least four cycles of its own clock. Either reset may be applied alone while the other side and
+the neighbours keep working. No port accepts a transfer while the logic behind it is in reset,
+and *grimma_tc ports and registers*, section Resets, gives each port's behaviour in and after a
+reset.
+
+
+Port budgets
+------------
+
+Each budget is the external delay that the block allows on every signal of the interface, in
+both directions, counted from the mean clock arrival at the block's registers. Every input is
+registered near its pin and every output comes from a register there, except that
+``bundle_ready`` and ``report_ready`` drive their output registers' load enables directly.
+
+================================  ==============  =====  ======
+interface                         signals         clock  budget
+================================  ==============  =====  ======
+fetch requests                    ``fetch_*``     clk    500 ps
+bundles                           ``bundle_*``    clk    560 ps
+L2 lines and firmware operations  ``fill_*``      clk    625 ps
+stores                            ``store0_*``,   clk    680 ps
+                                  ``store1_*``
+page report                       ``report_*``    clk    560 ps
+APB                               ``apb_*``       pclk   4 ns
+================================  ==============  =====  ======
+
+
+Rules for the neighbours
+------------------------
+
+L2 presents a transfer on one fill link only after every earlier transfer on the other link has
+been accepted. If it ever presents on both at once, the line is taken first. Decode sends each
+sequential fetch with the page and generation of the lookup it continues, and continues only
+its latest lookup's translation. Firmware arms a page and sees it armed before it reads the
+page's code, installs with the generation it read then, sends a translation's lines before its
+install, and reuses bundles only after their page has been retired or bumped. The full rules
+are in *grimma_tc ports and registers*, section Firmware rules.
+
+
+Scan
+----
+
+The block has ``SCAN_CHAINS`` = 12 chains with ports ``scan_in[11:0]`` and ``scan_out[11:0]``
+on the south edge. Chains 0 to 10 hold the clk flops and chain 11 the pclk flops, at most about
+700 flops each. The chains are stitched by location after placement, so the RTL ties
+``scan_out`` low and only the hand-off netlist has them connected. In the shift mode
+``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. Scan data ports have 40% of
+the shift period outside the block.
+
+
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the frozen design to ``build/grimma_tc/handoff/``, and
+``make handoff-eco`` those of the kit-update ECO to ``build/grimma_tc_eco/handoff/``. Both sets
+come from the final routed database of their design.
+
+=========  ===================================================================================
+view       contents
+=========  ===================================================================================
+GDS        the layout with the kit's standard cells merged, the fakeram macros as cell
+           references only, since the kit ships no layout for them
+LEF        abstract of the outline, the pins, the M8 and M9 supply pins and the obstructions,
+           with the M7 channels open
+Liberty    timing model of the ports at the SS corner (0.63 V, 100 C) and the FF corner
+netlist    Verilog of the routed design, with the scan chains connected
+SPEF       parasitics extracted from the routed design
+SDC        the constraints of the func and shift modes, with the port budgets above
+=========  ===================================================================================

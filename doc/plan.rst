@@ -1,0 +1,564 @@
+grimma_tc design
+================
+
+grimma_tc is the translation fetch and alias cache of one core of the application processor.
+Firmware translates guest code into 128-bit native bundles, and the block keeps those
+translations, finds them by guest address and streams them to decode at 256 bits a cycle. It
+also watches the core's stores, and a store to guest code that a translation was made from
+retires every translation of that page in one step. The block is closed flat on ASAP7 at 800
+MHz, with 16 fakeram macros and about 45,000 placed cells, and the processor top places one
+instance in each of its twelve cores.
+
+This document describes the design. Everything that can be seen at the ports and registers,
+including the order of events that meet on one address or resource, is specified in
+*grimma_tc ports and registers*, which the testbench is written from.
+
+
+What the neighbours see
+-----------------------
+
+Decode sends one fetch request a cycle on the west edge. A lookup carries a 40-bit guest PC and
+an 8-bit context, and its beat returns a hit flag and, on a hit, eight 32-bit native slots from
+the translation's entry, together with the translation's page index and generation. Decode
+hands that page and generation back with every sequential fetch that continues the translation,
+at any slot, so that a sequential fetch is checked against stores exactly like a lookup. Every
+request gives one beat, in order, eight cycles after it was accepted when nothing holds the
+pipeline.
+
+Firmware reaches the block through L2. Lines of 256 bits (two bundles) arrive on one link and
+four operations arrive on the other. INSTALL and CLEAR write a tag entry, ARM protects a guest
+page with a mask of its 64-byte lines, and RETIRE retires a page. Firmware arms a page before
+it reads the guest code, and installs each translation with the generation of its page. Over
+APB it enables lookups and reports, reads a page's status and the event counters, and can start
+a scrub.
+
+L2 sees two valid/ready links on the north edge and keeps firmware's order across them. The
+load-store unit presents store line addresses on two ports on the east edge, and either port
+takes any store. A store to an armed line bumps its page's generation, which retires every
+translation of the page, and the page is reported to the core on the south edge.
+
+
+Units
+-----
+
+Each unit is one module in its own file. The macros, clock gates and synchronizers sit behind
+wrappers, and the macros have our own simulation models because the kit's model ORs a write
+into the old word.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - unit
+     - module
+     - function
+   * - lookup
+     - ``tc_lookup``
+     - request register, hash, tag compare, generation check of lookups, sequential fetches
+       and installs, way select, firmware operation sequencing, scrub-done flag
+   * - generation table
+     - ``tc_generation``
+     - 512 generations of 3 bits in flops, four 512-to-1 selects for the ways, a fifth for
+       reports and APB, two bump ports
+   * - tag array
+     - ``tc_tag_array``
+     - four way macros, reset clear, scrub sweep, bump count
+   * - bundle fetch
+     - ``tc_fetch``
+     - cycles 4 to 6 of the pipeline, bundle read address, aligner selects, queue write
+   * - bundle store
+     - ``tc_bundle_store``
+     - eight interleaved macros, reads of three consecutive bundles, line writes
+   * - aligner
+     - ``tc_aligner``
+     - slot rotate and shift, first stage in each pair channel, second at the west edge
+   * - fetch queue
+     - ``tc_fetch_queue``
+     - FETCH_QUEUE_DEPTH entries of 256 bits with their beat fields, output register
+   * - fill
+     - ``tc_fill``
+     - both L2 links in firmware order, fences, hand-off to lookup, bundle store and
+       protection
+   * - protection
+     - ``tc_protect``, ``tc_protect_bank``
+     - store port registers, bank arbitration, two banks of tag and line-bit macros, armed
+       flags, arms and retires, bumps
+   * - page report
+     - ``tc_page_report``
+     - 512 pending flags, rotating search, report port
+   * - APB and counters
+     - ``tc_apb``, ``tc_counters``
+     - APB slave in the pclk domain, handshake to the clk registers, eight event counters
+   * - wrappers
+     - ``tc_sram_256x128``, ``tc_sram_256x64``, ``tc_sram_256x34``, ``tc_clock_gate``,
+       ``tc_sync``, ``tc_reset_sync``
+     - macros, clock gating cell, two-flop synchronizer, reset synchronizer
+
+
+Pipeline
+--------
+
+Cycle 0 is the cycle in which a request is accepted.
+
+=====  ==========================================================================
+cycle  stage
+=====  ==========================================================================
+0      request registered at the west edge
+1      hash, tag macro address and enable
+2      tag words out, compared with the request's context and PC bits 39:8,
+       registered
+3      generation select (512 to 1 of 3 bits per way), generation compare, hit
+       qualification, way select, bundle address registered
+4      bundle address down the pair channels to the bundle macros
+5      bundles out, first aligner stage in each pair channel, registered
+6      second aligner stage at the west edge, fetch queue write
+7      queue head to the output register
+8      ``bundle_valid`` high
+=====  ==========================================================================
+
+A sequential fetch skips the tag read. In cycle 3 it takes way 0's select with the page index
+it carries, and its bundle address is its own slot address. The generation select, the compare
+and the hit qualification stay together in cycle 3, as the requirements ask, and the review's
+estimate for that cycle is about 930 ps of the 1,205 ps left after uncertainty and setup.
+
+The pipeline is elastic and holds as a whole on a registered almost-full flag of the fetch
+queue. A held stage keeps its register, and a held macro stage reads the same row again so that
+the macro's output still belongs to its beat when the hold ends.
+
+Firmware operations, scrub steps and late line writes use *slots*. A slot is a cycle in which
+no request enters, either because decode sent none or because the block held ``fetch_ready``
+low to take one. The slot moves down the stages like a request, and the unit that owns it uses
+the resources that a request would have used.
+
+* A CLEAR writes its way's tag macro as its slot passes cycle 1.
+* An INSTALL needs two slots. The first carries its check to cycle 3, where way 0's select
+  gives its page's generation and the protection unit gives the page's armed flag. The second
+  writes the tag word as it passes cycle 1, and only if the check passed. One slot cannot do
+  both, because a slot meets the tag macros two cycles before it meets the selects.
+* After the write, a marker follows the slot to the bundle read. The operation is complete
+  when the marker gets there, because every request that read the old tag word has then read
+  its bundles.
+* A fence is a marker alone.
+* A scrub step reads one set with one slot, checks the four words with the four selects in
+  cycle 3, and writes back the stale ways with a second slot when it found any.
+* A line that has waited 8 cycles for its bundle macros takes a slot and is written when the
+  slot passes cycle 4.
+
+
+Memories
+--------
+
+======================  ===============  =============  =====  ==========  ==========
+group                   macro            size (um)      count  area (um2)  total (um2)
+======================  ===============  =============  =====  ==========  ==========
+bundle store            fakeram_256x128  16.72 x 84.00  8      1,404.48    11,235.84
+tag ways 0 to 3         fakeram_256x64   16.72 x 42.00  4      702.24      2,808.96
+protection line bits    fakeram_256x64   16.72 x 42.00  2      702.24      1,404.48
+protection tags         fakeram7_256x34  8.93 x 42.00   2      375.06      750.12
+all                                                     16                 16,199.40
+======================  ===============  =============  =====  ==========  ==========
+
+Each protection bank has one line-bit macro and one tag macro. Every macro reads in one cycle
+(address in cycle t, data in cycle t+1), a write replaces the whole word, and a read in a write
+cycle returns the old word. The macros power up with random contents. After each core reset the
+tag array is cleared by a sweep of 256 cycles that writes every set of all four ways. The
+protection macros need no sweep, because their validity is held in 512 armed flags in flops.
+
+The tag word of each way and set is laid out as follows. Since the context and PC bits 39:8 are
+stored and the set gives back PC bits 7:0, a match is exact.
+
+=====  ==============================================================
+bits   field
+=====  ==============================================================
+63     valid
+62:55  context
+54:23  guest PC bits 39:8
+22:12  bundle pointer, the bundle number of the translation's first bundle
+11:3   page index
+2:0    generation
+=====  ==============================================================
+
+The set of a lookup is ``pc[7:0] ^ pc[15:8] ^ pc[23:16] ^ pc[31:24] ^ pc[39:32] ^ ctx``. For
+example, PC 0x00_8000_1234 with context 0x05 gives 0x34 ^ 0x12 ^ 0x00 ^ 0x80 ^ 0x00 ^ 0x05,
+which is set 0xA3.
+
+Guest physical addresses have 40 bits, lines are 64 bytes and pages 4 KB. A store line address
+is address bits 39:6, and the protection unit splits it as follows.
+
+===============  =================  ======================================================
+field            line address bits  use
+===============  =================  ======================================================
+page number      33:6 (28 bits)     the page that ARM names
+page index       14:6 (9 bits)      generation, armed flag and pending report of the page
+bank             6                  index bit 0, picks one of the two banks
+protection set   14:7               row of the bank's two macros
+protection tag   33:15 (19 bits)    bits 18:0 of the 256x34 word, bits 33:19 written as 0
+line in page     5:0                bit of the bank's 256x64 line-bit word
+===============  =================  ======================================================
+
+For example, a store to address 0x12_3456_7890 has line address 0x4_8D15_9E2, page number
+0x123_4567, index 0x167 in bank 1 at set 0xB3, tag 0x91A2 and line 34 of its page. Two pages
+whose numbers agree in bits 8:0 share an index, and so share a generation and an armed flag.
+
+The bundle store holds 2,048 bundles. Bundle b is in macro b mod 8 at row b div 8, and a native
+slot address has 13 bits, the bundle in bits 12:2 and the slot within it in bits 1:0. A beat
+reads the bundles that hold its eight slots, which are three consecutive bundles (wrapping from
+2047 to 0), and those may lie in both pairs. The first aligner stage picks for each of the
+eight output slots the candidate among its pair's four macros, and the second stage at the west
+edge chooses between the pairs slot by slot. A line writes one row of two neighbouring macros
+of one pair.
+
+
+Throughput and latency
+----------------------
+
+A request takes 8 cycles to its beat, one under the limit of 9. With ``bundle_ready`` high and
+no fill or scrub traffic the block accepts one request and returns one 256-bit beat every
+cycle. ``bundle_ready`` drives the load enable of the output register directly, because a
+registered ready would halve the bundle rate.
+
+The almost-full flag is a register, and it leaves out the beat that decode takes in the same
+cycle so that ``bundle_ready`` stays off its path. It is set when the entries in use plus the
+beat being written reach FETCH_QUEUE_DEPTH, and the pipeline holds in the next cycle. No beat
+is in flight behind the flag, since the whole pipeline holds, so a reserve of no entries is
+enough and the queue can fill completely.
+
+The depth is set by the restart after a stall. Suppose the queue is full and the output
+register holds a beat that decode does not take. When decode takes it in cycle t, the head
+moves to the output register. The flag, computed without that read, still shows a full queue in
+cycle t+1 and holds the pipeline again, drops at the end of t+1, and the pipeline writes its
+next beat in cycle t+2. The output register has meanwhile reloaded from the queue in t, t+1 and
+t+2, and the beat written in t+2 can be read in t+3. A depth of 3 already keeps a beat ready in
+every cycle, and any depth within the required 4 to 7 does, so throughput does not depend on
+the depth and the depth is set from the cell count (see Sizing).
+
+Slots cost throughput only while firmware or the scrub is busy. An INSTALL takes two cycles, a
+CLEAR, fence or forced line write one, and a running scrub takes at least one cycle in every 8,
+which is 12.5% while decode streams.
+
+
+The store loop
+--------------
+
+A store presented at cycle n must keep every lookup and sequential fetch accepted at n+5 or
+later from returning a bundle of its page. The table puts every wait of the store at its bound,
+and the loop then has no cycle to spare. The fill unit hands over one operation at a time,
+several cycles apart, so this full case is rarer in practice, but the bound does not rely on
+that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 55 35
+
+   * - cycle
+     - store
+     - request accepted in n+5
+   * - n
+     - presented on port 0, ``store0_ready`` low because the port register holds an earlier
+       store that waits
+     -
+   * - n+1
+     - ``store0_ready`` still low
+     -
+   * - n+2
+     - the earlier store goes to its bank, the store is accepted
+     -
+   * - n+3
+     - in the east-edge register, its bank busy with an ARM
+     -
+   * - n+4
+     - ties with a store that port 1 took in the same cycle for the same bank, and port 1
+       has the turn
+     -
+   * - n+5
+     - address to the bank's tag and line-bit macros
+     - accepted
+   * - n+6
+     - tag word and line bit out, compare, armed flag tested and cleared, bump registered
+     - hash, tag read
+   * - n+7
+     - bump crosses to the generation table, which adds one at the edge that ends the cycle
+     - tag compare
+   * - n+8
+     -
+     - generation select reads the new generation, miss
+
+Each bank serves one access a cycle. Of two stores waiting for one bank, the older goes first,
+and stores of equal age alternate between the ports. An ARM or RETIRE takes one cycle of its
+bank, and only when no waiting store would then wait more than two cycles. So a store waits at
+most two cycles in its port register, and a port's ready, which is low only while its register
+holds a store that does not leave in that cycle, is low at most two cycles in a row.
+
+Counted from acceptance in cycle s, the bump lands by the end of s+5, as the table shows for
+s = n+2. A store that waits nowhere bumps by the end of s+3. The worst case uses the whole
+budget, so any register added on the path, or a third cycle of waiting, breaks the requirement.
+The bump has a cycle of its own (n+7 above) because it crosses from the protection strip to the
+generation table in the lookup band, across most of the block. The testbench runs the loop at
+n+4 and n+5 for lookups and for sequential fetches.
+
+The armed flag is tested and cleared in the compare cycle, so a page bumps at most once for
+each arming. The pending report flag is set on the same edge as the bump.
+
+
+Scrub and bump count
+--------------------
+
+Generations have three bits and wrap after 8 bumps. A translation whose page has been bumped 8
+times since its install would hit again, and so would a sequential fetch that carries a
+generation 8 bumps old. The tag array therefore counts bumps, saturating at 7, from the start
+of the last completed scrub. A second counter runs from the start of the current scrub and is
+copied into the first when that scrub completes.
+
+* A scrub starts when the count reaches 3 and no scrub runs, or on the APB command, and waits
+  for an INSTALL or CLEAR in progress to finish.
+* A scrub reads every set and clears each valid entry whose generation differs from its
+  page's current one. It takes a slot at least once every 8 cycles, so it completes within
+  256 sets of at most two slots each, about 4,100 cycles at worst.
+* INSTALL and CLEAR wait while a scrub runs, so that a write-back never erases a newer entry.
+* The fill unit starts no ARM or RETIRE while the count is 6 or more.
+
+The thresholds work as follows. The count includes every bump since the start of the last
+completed scrub, so it is never below the bumps of any one index in that time. When the last
+ARM or RETIRE was started the count was at most 5. After that an index can be bumped twice more
+at most, once for the arming in place or by the operation itself (a replaced arming or a
+retire) and once by a store hit on a new arming, because a store hit disarms its page and
+nothing arms it again. An index therefore takes at most 7 bumps before the next scrub
+completes, and a scrub that starts after an entry went stale clears it before its page's
+generation comes round again. The same bound covers sequential fetches through the scrub-done
+flag. The flag is set when a scrub completes and cleared when the next lookup passes cycle 3,
+and sequential fetches miss while it is set. Decode continues only its latest lookup's
+translation, so a sequential fetch with a generation 8 bumps old always meets the flag.
+
+These thresholds are checked by the protocol models, the message model and the pipeline
+model that ``make model`` runs. The values they prove, and what the models leave out, are in
+*Protocol models*.
+
+
+Clocks, resets and scan
+-----------------------
+
+The core clock ``clk`` runs at 800 MHz (1.25 ns), one eighth of the LPDDR5X-6400 data rate, so
+the cluster's memory queues stay synchronous. The APB clock ``pclk`` runs at 100 MHz and is
+asynchronous to it. In the ``func`` mode ``scan_en`` and ``test_mode`` are 0. In the ``shift``
+mode both are 1 and both clocks run at 10 ns. Setup is timed at SS, 0.63 V, 100 C and hold at
+SS and FF, with 35 ps of setup uncertainty on ``clk``, 0.3 ns on ``pclk`` and 8 ps of hold
+uncertainty. The frozen design closes with at least 30 ps of setup slack at SS, to leave room
+for the kit-update ECO.
+
+All registers but ID live in the clk domain, so APB never reads a mode that the core does not
+use. Every APB access to them is a four-phase request and acknowledge with held address and
+data. The crossings are these.
+
+=====================================  =============  ==================================
+signal                                 direction      synchronizer
+=====================================  =============  ==================================
+handshake request                      pclk to clk    ``tc_sync``
+handshake acknowledge                  clk to pclk    ``tc_sync``
+core reset state, for ``apb_pslverr``  clk to pclk    ``tc_sync``
+held address, direction, write data    pclk to clk    none, stable while the request is
+                                                      high
+held read data and error               clk to pclk    none, stable while the acknowledge
+                                                      is high
+``rst_n``, ``presetn``                 pin to domain  ``tc_reset_sync``
+=====================================  =============  ==================================
+
+The held buses are bounded to one ``clk`` period in the constraints, with no hold check,
+because they are sampled only after a synchronized edge of the handshake.
+
+Each reset is synchronized to its own clock on assertion and on release by two flops with no
+asynchronous clear (``tc_reset_sync``). The synchronized reset changes only on a clock edge, so
+every ready output, which is the AND of its register and the synchronized reset, falls on a
+clock edge and never at an arbitrary time into a running L2. ``test_mode`` selects the raw
+reset for scan. All other flops take a synchronous reset or none, so every one of them can be
+an SDFH scan flop, since ASAP7 has no scan flop with an asynchronous reset. Every clock gate is
+forced open while its domain is in reset, so that gated flops take the synchronous reset too. A
+reset of the clk domain alone clears the whole core side and starts the tag clear. A reset of
+the pclk domain alone clears only the APB side, and the modes and counters keep their values.
+The handshake comes back in step after either.
+
+Clock gates are ICG cells behind ``tc_clock_gate``, with SE on ``scan_en``. They gate the fetch
+queue entries, the counters, the generation table in groups and the pipeline registers. Flops,
+latches, clock gates and clock buffers are LVT, and timing repair may use SLVT for no more than
+25% of the cells.
+
+There are SCAN_CHAINS = 12 chains. The pclk flops form the last chain and the clk flops the
+other eleven, with at most about 700 flops a chain. The flops are mapped to scan flops in
+synthesis and the chains are stitched by location after placement, so the RTL ties ``scan_out``
+low and the scan ports are listed as inserted in the sign-off configuration.
+
+
+Floorplan
+---------
+
+The outline is 1.6 times as tall as it is wide. The 256-bit bundle bus leaves on the west edge,
+and two rows of 84 um bundle macros, a row of tag macros and the lookup band must stand along
+it.
+
+The starting utilization is the synthesized cell area plus the macro area over the core area.
+With 16,199 um2 of macros and about 4,800 um2 of cells (35,000 cells), 52% needs a core of
+(16,199 + 4,800) / 0.52 = 40,383 um2. A width w and height 1.6 w then give w = sqrt(40,383 /
+1.6) = 158.9 um and a height of 254.2 um, so the core is about 159 um by 254 um. The die adds a
+margin of about 2 um on each side. These sizes are estimates. They are fixed from the cell area
+of the first synthesis and frozen at RTL freeze.
+
+The first floorplan, measured from the core's lower left corner, is the following.
+
+================  ==========  ===========  ===============================================
+region            x (um)      y (um)       contents
+================  ==========  ===========  ===============================================
+west band         0 to 20     full height  request registers, second aligner stage, fetch
+                                           queue, bundle output registers
+bundle pair 0     20 to 71    0 to 172     macros 0 and 2 mirrored (pins east) at x 20,
+                                           macros 1 and 3 unmirrored (pins west) at x 54,
+                                           a 17 um channel between them with the pair's
+                                           first aligner stage and the macros' hold buffers
+bundle pair 1     71 to 121   0 to 172     macros 4 to 7 in the same way, back to back with
+                                           pair 0
+tag row           20 to 121   174 to 216   way w on top of bundle column w, in its
+                                           orientation, pins into the same channels
+lookup band       20 to 121   216 to 254   hash, tag registers and compare, generation
+                                           table, line and operation registers under the
+                                           north pins
+protection strip  121 to 159  40 to 254    the four protection macros a few microns in from
+                                           the east edge, pins west, bank 0 from the bottom
+                                           and bank 1 from the top, store registers and
+                                           logic west of them
+south corner      121 to 159  0 to 40      APB, handshake, counters, page report
+================  ==========  ===========  ===============================================
+
+The bundle address fans down the channels from the lookup band in cycle 4, and each pair sends
+256 bits west on M6 in cycle 5. Bumps cross from the protection strip to the generation table
+in their own cycle. The floorplan script finds the macros by master name and places them by
+these rules, not by instance names. The floorplan is judged at the first placement by the
+congestion map, the gather wire lengths and the slack of cycles 3 and 5, and moved where they
+say.
+
+
+Layers and the M7 reservation
+-----------------------------
+
+Signals use M2 to M7. Pins are on M4 on the west and east edges and on M5 on the north and
+south edges. M8 and M9 carry only power.
+
+One third of the M7 tracks is reserved for the processor top's routing over the block. M7 is
+vertical with a 64 nm pitch, and the last 32 tracks of every 96, counted from the first track
+at the block's origin, form a channel. Each channel is 32 x 0.064 = 2.048 um wide and they
+repeat every 96 x 0.064 = 6.144 um, so the block's width of about 163 um holds 26 of them. The
+channels are routing obstructions over the full height, carry no block shape of any kind (power
+vias included), and are left open in the abstract LEF. The long gather wires therefore crowd M5
+and M6, which is why the first placement's congestion map is one of the floorplan's judges.
+
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 followpins, M5 and M6 straps (also over the macros, whose supply pins
+are M4 straps), M7 straps and via stacks only between the reserved channels, and M8 and M9
+meshes. The M8 and M9 meshes are the block's supply pins.
+
+The processor feeds the block through bump pads above it, 16 um square, with each rail's pads
+50 um apart on a grid aligned to the block's origin. VDD pads are centred at x = 25 + 50i, y =
+25 + 50j and VSS pads at x = 50 + 50i, y = 50 + 50j (um, for integers i and j). An M9 strap of
+each rail runs under every pad column of that rail, and each pad is fed as five points at 4 um
+steps along the 16 um of strap under it. The integration notes pass the grid on to the
+processor top. The IR check is fed at those points only, not along whole straps.
+
+The limit is 2.5% of the supply on each rail. The IR check runs at the typical corner, so the
+limit is 17.5 mV of 0.7 V. The drop above the pads (bumps and package) is the processor top's
+share of its own limit, since the drops of the levels add.
+
+The memory field is the tight spot. Its eight bundle macros and four tag macros take 8 x 4.0 +
+4 x 2.5 = 42 mW over the 101 um x 216 um of the pairs and the tag row, 0.022 mm2, which is
+about 1.9 W/mm2 before the logic in the channels. At 0.7 V that is 2.75 uA per um2. Each pad of
+a rail serves 50 x 50 = 2,500 um2, which draws about 6.9 mA, so the grid must hold the
+resistance from a pad to the farthest cell it serves to about 2.5 ohm.
+
+With one feed point per pad the design review estimated 3.3% in the upper grid plus 0.2% below
+it (review finding S7). The upper-grid drop of a point feed goes with ln(R / r) - 1/2, where
+R = 50 / sqrt(pi) = 28.2 um is the radius of a pad's share and r the radius of the feed. A single
+via array is about r = 1 um, while a 16 um segment of strap acts like r = 4 um (a quarter of
+its length). That lowers the factor from 2.84 to 1.45 and the estimate to about 1.7% plus 0.2%,
+which is 1.9% against 2.5%. This is an estimate. The ``ir`` check of the first full sign-off
+run measures it at the workload's power, with the macro powers of the statement of work.
+
+
+Clock tree
+----------
+
+The ``clk`` pin is at the middle of the south edge. The tree is built from LVT buffers with the
+clock wire RC set to M5. The macros' clock pins are taken off the net before the tree is built
+and hung on the register tree after it, so that macros and flops are balanced. The targets are
+about 300 ps of insertion delay and 40 ps of skew. The ``pclk`` tree serves only the south
+corner. Port budgets count from the mean clock arrival at the block's registers, so the
+insertion delay does not eat into them.
+
+
+Kit-update ECO
+--------------
+
+After sign-off the kit is updated by a script that builds a copy under ``build/`` from the
+installed ASAP7 files. Every SLVT flip-flop, latch and clock gate (any cell with a flip-flop,
+latch or clock-gating group in its Liberty) is banned, and so is the smallest drive of every
+other SLVT cell family. The unit capacitance of M1 to M4 rises by 10% in the layer RC, the
+technology LEF and the extraction rules. Flops, latches and clock gates are LVT in the frozen
+design, so the banned instances should all be smallest-drive SLVT cells left by timing repair.
+
+The ECO script reads the frozen routed database, swaps every banned instance, repairs timing
+under the new capacitance, routes the changes and writes a new GDS. The frozen RTL and scripts
+stay as they are, so ``make`` still rebuilds the frozen database. The ECO has its own sign-off
+configuration, ``grimma_tc_eco``, with the same limits, the updated platform and extraction
+rules and a ``[frozen]`` table. A project check counts the banned instances, and the run
+records give the figures before and after.
+
+
+Sizing
+------
+
+The statement of work plans about 45,000 placed cells and lets the fetch queue depth move
+within 4 to 7 to reach it. The estimates per unit are synthesized cells before scan.
+
+=====================================  ========  =================
+unit                                   estimate  first synthesis
+=====================================  ========  =================
+``tc_lookup``                          3,500     to be measured
+``tc_generation``                      11,000    to be measured
+``tc_tag_array``                       1,000     to be measured
+``tc_fetch``                           1,200     to be measured
+``tc_bundle_store``                    600       to be measured
+``tc_aligner``                         5,500     to be measured
+``tc_fetch_queue`` at depth 6          3,000     to be measured
+``tc_fill``                            1,500     to be measured
+``tc_protect``, ``tc_protect_bank``    2,500     to be measured
+``tc_page_report``                     2,000     to be measured
+``tc_apb``, ``tc_counters``            3,000     to be measured
+total                                  34,800    to be measured
+=====================================  ========  =================
+
+The generation table is the largest unit, because its five 512-to-1 selects of 3 bits and the
+bump decode are about 11,000 cells. Placement adds hold buffers on about 1,600 macro input
+pins, which need about 50 ps each, plus timing repair and the clock tree, about 12,000 cells in
+all. At depth 6 the placed count is then about 47,000, a little over the 45,000 planned.
+
+One queue entry holds 282 bits (256 of data and 26 of beat fields), about 500 cells with its
+share of the read multiplexer. With P6 the placed count measured at depth 6 and E the cells of
+one entry, the depth is
+
+   FETCH_QUEUE_DEPTH = 6 - round((P6 - 45,000) / E), limited to 4 to 7.
+
+With the estimates, (47,000 - 45,000) / 500 = 4 would call for depth 2, so the depth stops at 4
+and the placed count at about 46,000. If the measured count stays off 45,000 with the depth at
+its bound, the planned size is corrected here, and no logic is added or cut to reach it. P6 and
+E are to be measured at the first synthesis and the first placement, and the runs record gives
+them.
+
+
+Verification
+------------
+
+The specification and a Python reference model come before the RTL. The protection and
+generation protocol is model-checked in Murphi before its RTL is written, in a message model
+and a cycle-by-cycle pipeline model, which ``make model`` runs. The self-checking SystemVerilog
+testbench is written from the specification by someone other than the RTL's author. Its
+workload run measures one lookup and 256 bits a cycle and a latency of at most 9 cycles, and
+gives the activity for power. *Design review* lists each review finding with the run that
+covers it.
