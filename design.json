@@ -24,16 +24,39 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "pclk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "presetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "grimma_tc_tb",
-    "files": ["tb/grimma_tc_tb.sv"],
+    "files": [
+      "tb/grimma_tc_bench_pkg.sv",
+      "tb/grimma_tc_tb.sv"
+    ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -53,9 +76,24 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/grimma_tc_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64", "fakeram7_256x34"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64",
+    "fakeram7_256x34"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_fetch_latency_max", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_fetch_latency_max",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

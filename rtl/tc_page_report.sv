@@ -1,6 +1,6 @@
 // Pending page reports. A store hit sets its page's flag on the edge of its
-// bump, and a two-stage search fills a candidate register in rotating order
-// from the page after the last one presented. The candidate drives the
+// bump, and a two-stage search keeps a candidate register filled in rotating
+// order from the page after the last one presented. The candidate drives the
 // generation table's report select, so the output register takes the page and
 // its generation together. Accepting clears the flag unless the page was
 // bumped again after its generation was read, and then it is reported again.
@@ -135,7 +135,7 @@ module tc_page_report (
     if (!rst_n) begin
       groups_current <= 1'b0;
     end else begin
-      groups_current <= ~candidate_valid;
+      groups_current <= ~load;
     end
   end
 
@@ -186,7 +186,9 @@ module tc_page_report (
     end
   end
 
-  assign found = groups_current & ~candidate_valid & (|group_search);
+  // The search keeps running while a candidate waits, so a page that becomes
+  // pending earlier in the rotation replaces it before it is loaded.
+  assign found = groups_current & ~load & (|group_search);
 
   // Candidate and rotating pointer
   always_ff @(posedge clk) begin
