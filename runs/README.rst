@@ -1,0 +1,32 @@
+Runs
+====
+
+Each row is one run of the flow on the RTL of its time, timed at the slow
+corner (SS, 0.63 V, 100 C) in functional mode with the 5% derates and the
+clock uncertainty in. Before the clock tree the clocks are ideal, so the
+hold column is only a sanity figure. Overflow is global routing's total
+overflow on a trial route of the placed block (``make place-congestion``)
+where one was run. Cells are standard cells without taps and end caps (8,618
+of them in place-04 and place-05); area is their area, and the utilization
+counts cells, taps and macros over the core. Figures rest on the
+typical-only fakeram views and are estimates.
+
+========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
+run       synthesis       stage reached        WNS (ps)  TNS  hold    overflow  DRC  cells    area
+========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
+place-01  5,885 um2       global placement     --        --   --      --        --   --       --
+place-02  41,530 cells    detailed placement   +32.3     0    +17.3   --        --   41,232   6,164 um2
+place-03  42,183 cells    detailed placement   +74.5     0    +19.3   0         --   41,037   6,158 um2
+place-04  42,183 cells    detailed placement   +13.3     0    +17.1   --        --   41,090   6,161 um2
+place-05  42,183 cells    detailed placement   +42.8     0    +17.1   0         --   41,090   6,161 um2
+========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
+
+Records:
+
+- place-01-legalizer.rst: the channel blockages stopped the legalizer.
+- place-02-constraints.rst: unconstrained reset synchronizers and long tie
+  nets on the scan inputs.
+- place-03-first-pass.rst: the first run through the flow's checks, with the
+  congestion estimate.
+- place-04-outline.rst: the outline from the landed RTL, the setup margin of
+  place-05, and the shift-mode port budgets that sign-off asks for.
