@@ -35,3 +35,105 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by location after placement; the RTL ties scan_out low"
+
+# Power at the workload, fed at the processor's bump pads
+# Each rail's 16 um pads stand 50 um apart on a grid aligned to the block's
+# origin (VDD at 25 + 50i, 25 + 50j; VSS at 50 + 50i, 50 + 50j), as the
+# integration notes give. Each pad feeds five points at 4 um steps along the
+# M9 strap under it. The VSS pads centred on the block's west and south edges
+# have no strap under them and are left out.
+[power]
+workload = "test=workload"
+mode = "func"
+sources.VDD = [
+    ["M9", 25.0, 17.0], ["M9", 25.0, 21.0], ["M9", 25.0, 25.0], ["M9", 25.0, 29.0], ["M9", 25.0, 33.0],
+    ["M9", 25.0, 67.0], ["M9", 25.0, 71.0], ["M9", 25.0, 75.0], ["M9", 25.0, 79.0], ["M9", 25.0, 83.0],
+    ["M9", 25.0, 117.0], ["M9", 25.0, 121.0], ["M9", 25.0, 125.0], ["M9", 25.0, 129.0], ["M9", 25.0, 133.0],
+    ["M9", 25.0, 167.0], ["M9", 25.0, 171.0], ["M9", 25.0, 175.0], ["M9", 25.0, 179.0], ["M9", 25.0, 183.0],
+    ["M9", 25.0, 217.0], ["M9", 25.0, 221.0], ["M9", 25.0, 225.0], ["M9", 25.0, 229.0], ["M9", 25.0, 233.0],
+    ["M9", 75.0, 17.0], ["M9", 75.0, 21.0], ["M9", 75.0, 25.0], ["M9", 75.0, 29.0], ["M9", 75.0, 33.0],
+    ["M9", 75.0, 67.0], ["M9", 75.0, 71.0], ["M9", 75.0, 75.0], ["M9", 75.0, 79.0], ["M9", 75.0, 83.0],
+    ["M9", 75.0, 117.0], ["M9", 75.0, 121.0], ["M9", 75.0, 125.0], ["M9", 75.0, 129.0], ["M9", 75.0, 133.0],
+    ["M9", 75.0, 167.0], ["M9", 75.0, 171.0], ["M9", 75.0, 175.0], ["M9", 75.0, 179.0], ["M9", 75.0, 183.0],
+    ["M9", 75.0, 217.0], ["M9", 75.0, 221.0], ["M9", 75.0, 225.0], ["M9", 75.0, 229.0], ["M9", 75.0, 233.0],
+    ["M9", 125.0, 17.0], ["M9", 125.0, 21.0], ["M9", 125.0, 25.0], ["M9", 125.0, 29.0], ["M9", 125.0, 33.0],
+    ["M9", 125.0, 67.0], ["M9", 125.0, 71.0], ["M9", 125.0, 75.0], ["M9", 125.0, 79.0], ["M9", 125.0, 83.0],
+    ["M9", 125.0, 117.0], ["M9", 125.0, 121.0], ["M9", 125.0, 125.0], ["M9", 125.0, 129.0], ["M9", 125.0, 133.0],
+    ["M9", 125.0, 167.0], ["M9", 125.0, 171.0], ["M9", 125.0, 175.0], ["M9", 125.0, 179.0], ["M9", 125.0, 183.0],
+    ["M9", 125.0, 217.0], ["M9", 125.0, 221.0], ["M9", 125.0, 225.0], ["M9", 125.0, 229.0], ["M9", 125.0, 233.0],
+]
+sources.VSS = [
+    ["M9", 50.0, 42.0], ["M9", 50.0, 46.0], ["M9", 50.0, 50.0], ["M9", 50.0, 54.0], ["M9", 50.0, 58.0],
+    ["M9", 50.0, 92.0], ["M9", 50.0, 96.0], ["M9", 50.0, 100.0], ["M9", 50.0, 104.0], ["M9", 50.0, 108.0],
+    ["M9", 50.0, 142.0], ["M9", 50.0, 146.0], ["M9", 50.0, 150.0], ["M9", 50.0, 154.0], ["M9", 50.0, 158.0],
+    ["M9", 50.0, 192.0], ["M9", 50.0, 196.0], ["M9", 50.0, 200.0], ["M9", 50.0, 204.0], ["M9", 50.0, 208.0],
+    ["M9", 50.0, 242.0], ["M9", 50.0, 246.0], ["M9", 50.0, 250.0], ["M9", 50.0, 254.0], ["M9", 50.0, 258.0],
+    ["M9", 100.0, 42.0], ["M9", 100.0, 46.0], ["M9", 100.0, 50.0], ["M9", 100.0, 54.0], ["M9", 100.0, 58.0],
+    ["M9", 100.0, 92.0], ["M9", 100.0, 96.0], ["M9", 100.0, 100.0], ["M9", 100.0, 104.0], ["M9", 100.0, 108.0],
+    ["M9", 100.0, 142.0], ["M9", 100.0, 146.0], ["M9", 100.0, 150.0], ["M9", 100.0, 154.0], ["M9", 100.0, 158.0],
+    ["M9", 100.0, 192.0], ["M9", 100.0, 196.0], ["M9", 100.0, 200.0], ["M9", 100.0, 204.0], ["M9", 100.0, 208.0],
+    ["M9", 100.0, 242.0], ["M9", 100.0, 246.0], ["M9", 100.0, 250.0], ["M9", 100.0, 254.0], ["M9", 100.0, 258.0],
+    ["M9", 150.0, 42.0], ["M9", 150.0, 46.0], ["M9", 150.0, 50.0], ["M9", 150.0, 54.0], ["M9", 150.0, 58.0],
+    ["M9", 150.0, 92.0], ["M9", 150.0, 96.0], ["M9", 150.0, 100.0], ["M9", 150.0, 104.0], ["M9", 150.0, 108.0],
+    ["M9", 150.0, 142.0], ["M9", 150.0, 146.0], ["M9", 150.0, 150.0], ["M9", 150.0, 154.0], ["M9", 150.0, 158.0],
+    ["M9", 150.0, 192.0], ["M9", 150.0, 196.0], ["M9", 150.0, 200.0], ["M9", 150.0, 204.0], ["M9", 150.0, 208.0],
+    ["M9", 150.0, 242.0], ["M9", 150.0, 246.0], ["M9", 150.0, 250.0], ["M9", 150.0, 254.0], ["M9", 150.0, 258.0],
+]
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset enters through the two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode takes the raw resets past their synchronizers, so that the tester drives them directly while the clocks are stopped"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request_reg", "u_apb.acknowledge_reg", "u_core_reset.second_stage_reg"]
+reason = "the four-phase request and acknowledge of APB accesses, and the core's synchronized reset brought to pclk, each on a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.held_code", "u_apb.held_write", "u_apb.held_data", "u_apb.response_data", "u_apb.response_error"]
+reason = "held by the four-phase handshake: the address, write flag and data are stable while the request is high, and the read data and error while the acknowledge is high"
+
+
+# Port budgets in shift mode
+# The specification budgets its interfaces in the functional mode only. The shift
+# mode's constraints keep the same port delays on the 10 ns clocks, so the same
+# budgets are stated for it here.
+[[timing.port]]
+name = ["fetch_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["bundle_*", "report_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.56]
+output_ns = [0.0, 0.56]
+
+[[timing.port]]
+name = ["fill_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+[[timing.port]]
+name = ["store0_*", "store1_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.68]
+output_ns = [0.0, 0.68]
+
+[[timing.port]]
+name = ["apb_*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
