@@ -84,3 +84,24 @@ ci:
 
 check-xprop: $(BUILD)/1_synth.v
 	python3 scripts/check_xprop.py $(BUILD)/1_synth.v --work build/xprop
+
+# Scan chains stitched by location, and the checks of scan and targets
+.PHONY: scan check-scan check-targets
+
+$(STAMPS)/scan: $(BUILD)/3_place.odb flow/setup.tcl flow/scan.tcl FORCE
+	$(stamp)
+
+scan: $(BUILD)/3_scan.odb
+$(BUILD)/3_scan.odb: $(STAMPS)/scan
+	$(OPENROAD_RUN) flow/scan.tcl > $(BUILD)/3_scan.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/3_scan.log; exit 1; }
+	@cat $(BUILD)/3_scan.txt
+
+# Both checks take the final views once they exist
+SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/6_final.v) $(BUILD)/3_scan.v)
+check-scan: $(if $(filter $(BUILD)/3_scan.v,$(SCAN_NETLIST)),scan)
+	python3 scripts/check_scan.py $(SCAN_NETLIST)
+
+TARGETS_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/3_scan.odb)
+check-targets: $(if $(filter $(BUILD)/3_scan.odb,$(TARGETS_DB)),scan)
+	$(OPENROAD) -python -no_splash -exit scripts/check_targets.py $(TARGETS_DB)
