@@ -199,6 +199,7 @@ module grimma_tc_tb;
   int report_ready_percent = 100;
   bit core_reset_hold = 1;
   bit apb_reset_hold = 1;
+  bit test_mode_on = 0;
 
   // transfers seen at the last edge
   bit fetch_taken = 0;
@@ -562,7 +563,7 @@ module grimma_tc_tb;
 
       next_rst_n = !core_reset_hold;
       next_scan_en = 0;
-      next_test_mode = 0;
+      next_test_mode = test_mode_on;
       next_scan_in = '0;
 
       // fetch port
@@ -1587,6 +1588,13 @@ module grimma_tc_tb;
       c = cycle;
       logic_reset = !reset_d2;
       state_reset = !reset_d3;
+
+      // test_mode takes rst_n past the synchronizer, so the readies fall with it and the
+      // registers reset at the first edge that samples it low
+      if (test_mode === 1) begin
+        logic_reset = !rst_n;
+        state_reset = !rst_n && !reset_d1;
+      end
 
       if (!core_reset_seen) begin
         if (state_reset) begin
@@ -3339,6 +3347,90 @@ module grimma_tc_tb;
       end
       setup_translations(translations);
       push_decode_stream(200, 10);
+      wait_fetch_drain();
+      finish_checks();
+      test_mode_reset();
+    endtask
+
+    // A one-cycle rst_n pulse in test mode, which takes the raw reset past its synchronizer,
+    // while the whole fetch pipeline holds behind a full queue
+    task test_mode_reset();
+      translation_t held;
+      int held_cycles;
+      int stale_cycles;
+      longint pulse;
+
+      // state away from the reset values: a store hit with its report pending, a retired page,
+      // armed pages, CTRL and PAGE_SEL written
+      apb_write(REG_CTRL, 32'h0);
+      store_queue1.push_back(armed_line(translations[1]));
+      retire(index_of(translations[2].page_number));
+      fill_sync();
+      wait_cycles(20);
+      check_page_status(index_of(translations[1].page_number));
+      if (scrub_count_known)
+        apb_expect(REG_STATUS, {27'b0, 3'(scrub_count), 2'b0}, 32'h1c, "STATUS.BUMP_COUNT before the test-mode reset");
+
+      // decode stalled until fetch_ready has stayed low
+      bundle_ready_queue.delete();
+      bundle_ready_percent = 0;
+      fetch_gap_percent = 0;
+      push_decode_stream(60, 10);
+      held_cycles = 0;
+      for (int k = 0; k < 200 && held_cycles < 8; k++) begin
+        @(core_tick);
+        if (fetch_valid && !fetch_ready) held_cycles++;
+        else held_cycles = 0;
+      end
+      if (held_cycles < 8) fail("fetch_ready did not fall with decode stalled");
+      test_mode_on = 1;
+      wait_cycles(4);
+
+      // rst_n low for exactly one cycle
+      pulse = cycle + 1;
+      core_reset_hold = 1;
+      wait_cycles(1);
+      core_reset_hold = 0;
+
+      // every port valid in the first cycle after it, with an install and stores for pages armed before it
+      bundle_ready_percent = 100;
+      held = new_translation(translations[0].page_number, 980);
+      push_pair(490, random256(), OP_INSTALL, install_data(held.pc, held.ctx, held.pointer, held.page_number[8:0], 3'd0, 2'(held.way)));
+      store_queue0.push_front(armed_line(translations[0]));
+      store_queue1.push_front(armed_line(translations[3]));
+      fork
+        begin
+          logic [31:0] status;
+          bit ok;
+          apb_expect(REG_CTRL, 32'h3, 32'hffff_ffff, "CTRL after the test-mode reset");
+          apb_read(REG_STATUS, status, ok);
+          if (ok && status[5:0] != 6'h01) fail($sformatf("STATUS %h in the tag clear after the test-mode reset, expected 01", status));
+        end
+      join_none
+
+      // No request can be taken during the tag clear, so any beat in it was in flight before the reset
+      stale_cycles = 0;
+      while (cycle < pulse + 257) begin
+        @(core_tick);
+        if (bundle_valid !== 0) stale_cycles++;
+      end
+      if (stale_cycles > 0) fail($sformatf("bundle_valid in %0d cycles of the tag clear after the test-mode reset", stale_cycles));
+      wait_clear_done();
+      wait (!apb_busy);
+
+      // modes, counters and page state at their reset values
+      apb_expect(REG_PAGE_SEL, 32'h0, 32'hffff_ffff, "PAGE_SEL after the test-mode reset");
+      apb_expect(REG_STATUS, 32'h0, 32'h3f, "STATUS after the tag clear of the test-mode reset");
+      check_counters();
+      foreach (translations[i]) check_page_status(index_of(translations[i].page_number));
+
+      // back to the functional mode
+      test_mode_on = 0;
+      wait_cycles(4);
+      translations.delete();
+      for (int i = 0; i < 2; i++) translations.push_back(new_translation(random_page(i % 2), 1000 + 4 * i));
+      setup_translations(translations);
+      push_decode_stream(100, 10);
       wait_fetch_drain();
       finish_checks();
     endtask
