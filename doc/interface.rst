@@ -399,7 +399,14 @@ A reset of the pclk domain alone ends an access in progress without a response, 
 ``apb_pready`` and ``apb_pslverr`` low while it lasts, and changes nothing in the clk domain.
 The write of an access that it cut may or may not have taken effect. After the release the
 handshake is back in step, the first access may have a few more wait states, and it ends
-normally. With ``test_mode`` high both synchronizers are bypassed.
+normally.
+
+With ``test_mode`` high both synchronizers are bypassed, so a reset acts at the first clk or
+pclk edge that samples it low and may last a single cycle. Every ready output is low in that
+cycle, the clk domain then starts its tag clear at the next cycle exactly as after a
+synchronized reset, and no beat accepted before the reset leaves the block. The data outputs
+(``bundle_data``, ``bundle_hit`` and the other beat fields) are not specified while
+``bundle_valid`` is low, and may show an earlier beat through a reset.
 
 
 Ordering and contention
