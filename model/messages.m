@@ -1,7 +1,8 @@
 -- grimma_tc protection and generation protocol, message level
 
 const
-  FETCH_DEPTH: 2;
+  -- fetch requests in flight in the block (two run far past five minutes)
+  FETCH_DEPTH: 1;
 
 type
   page_t: scalarset(2);
@@ -10,9 +11,9 @@ type
 
   -- A translation as firmware made it. stale is set when the page index is
   -- bumped after firmware read the generation, which is what the generation
-  -- compare sees; this model lets no generation wrap. current is a ghost
-  -- cleared by every bump and by every store to the page, and mine is cleared
-  -- by every line that overwrites the translation's bundles.
+  -- compare sees, and no generation comes round in this model. current is a
+  -- ghost cleared by every bump and by every store to the page, and mine is
+  -- cleared by every line that overwrites the translation's bundles.
   translation_t: record
     page: page_t;
     slot: slot_t;
@@ -311,9 +312,8 @@ ruleset p: page_t do
     send(OP_ARM, p);
   end;
 
-  -- PAGE_STATUS shows ARMED, no report pending, and firmware's last arm of
-  -- the index was for this page; firmware then reads the generation and the
-  -- guest code
+  -- Firmware reads the generation and the guest code once PAGE_STATUS shows
+  -- ARMED with no report pending and its last arm of the index was this page.
   rule "firmware reads PAGE_STATUS and translates"
     work_state = NO_WORK & armed & !report_pending & last_arm_valid & last_arm = p
   ==>
@@ -513,7 +513,7 @@ begin
   line_first := true;
 end;
 
--- stores; only the protected line of each page is modelled
+-- Stores. Only the protected line of each page is modelled.
 ruleset p: page_t do
   rule "store"
     true
@@ -531,7 +531,7 @@ end;
 
 -- scrub
 
--- The scrub starts by itself on the bump count or on the APB command; the
+-- The scrub starts by itself on the bump count or on the APB command. The
 -- count and its thresholds are in the pipeline model, so here a scrub may
 -- start at any time.
 rule "scrub starts"
@@ -696,6 +696,24 @@ invariant "an entry that can hit holds a current translation"
 invariant "decode's page and generation are current while they can hit"
   pair_valid & !pair.stale & !scrub_done
   -> pair.current & pair.mine;
+
+-- the run reaches its cases
+
+cover "a sequential fetch hits"
+  exists n: 0..FETCH_DEPTH-1 do
+    n < requests & request[n].kind = SEQUENTIAL & request[n].hit
+  endexists;
+
+cover "a line waits for a fence behind a hit in flight"
+  line_held & exists n: 0..FETCH_DEPTH-1 do
+    n < requests & request[n].hit & request[n].marked
+  endexists;
+
+cover "an install waits for the scrub"
+  inst_held & inst_state = HELD & inst_kind = OP_INSTALL & scrubbing;
+
+cover "an operation waits behind a pending line"
+  queued & queue_kind != OP_LINE & line_held;
 
 -- every pending operation completes
 

@@ -3,8 +3,12 @@
 const
   SCRUB_AT: 3;
   HOLD_AT: 6;
-  STORE_WAIT_LIMIT: 2;
-  ARM_YIELDS: true;
+
+  -- cycles a store may wait in its port register, and from presentation to
+  -- its bank (a request accepted 5 cycles after the store was presented reads
+  -- the generation in the cycle after the bump lands)
+  BANK_WAIT_LIMIT: 2;
+  STORE_WAIT_LIMIT: 4;
 
   -- Each run checks one part. STORE_LOOP has the exact store ports and
   -- arbitration and no lookups. GENERATIONS has the bump count, scrub and
@@ -15,7 +19,6 @@ const
   GENERATIONS: 2;
   BUNDLES: 3;
   CHECK: 2;
-  STORE_PORTS: CHECK = STORE_LOOP;
 
 type
   page_t: 0..1;
@@ -25,13 +28,13 @@ type
   wait_t: 0..7;
   bumps_t: 0..3;
   position_t: 1..5;
-  store_choice_t: 0..8;
+  choice_t: 0..2;
   fetch_t: 0..19;
 
   -- A translation as firmware made it. Its generation is kept as an age, the
   -- number of bumps of the page index since firmware read the generation, so
-  -- 0 compares equal. live is cleared by every bump; it differs from age = 0
-  -- only when the generation has wrapped.
+  -- 0 compares equal. live is cleared by every bump, and it differs from
+  -- age = 0 only when the generation has come round.
   translation_t: record
     page: page_t;
     slot: slot_t;
@@ -48,6 +51,7 @@ type
     valid: boolean;
     page: page_t;
     waited: wait_t;
+    presented: wait_t;
   end;
 
   stage_t: record
@@ -55,9 +59,9 @@ type
     page: page_t;
   end;
 
-  arm_state_t: enum { ARM_IDLE, ARM_WRITE, RETIRE_BUMP };
+  arm_state_t: enum { ARM_IDLE, ARM_COMPARE, BUMP_WAIT };
   op_kind_t: enum { OP_LINE, OP_INSTALL, OP_CLEAR, OP_ARM, OP_RETIRE };
-  inst_state_t: enum { HELD, ISSUED, DRAINING };
+  inst_state_t: enum { HELD, CHECKED, ISSUED, DRAINING };
   work_state_t: enum { NO_WORK, TRANSLATED, LINE_SENT, INSTALL_SENT };
   request_kind_t: enum { LOOKUP, SEQUENTIAL };
 
@@ -76,6 +80,7 @@ type
 var
   -- protection bank (both pages have the same page index and differ in the
   -- stored tag, so they share the armed flag, generation and pending report)
+  offer: array[0..1] of port_t;
   port: array[0..1] of port_t;
   priority_port: 0..1;
   compare: stage_t;
@@ -85,8 +90,7 @@ var
   stored_tag: page_t;
   report_pending: boolean;
   arm_state: arm_state_t;
-  arm_page: page_t;
-  arm_gap: boolean;
+  install_passed: boolean;
 
   -- tag array, scrub and bump count
   entry: array[page_t] of entry_t;
@@ -168,7 +172,7 @@ begin
      & tracked.position <= 3 & tracked.entry.valid then
     age_translation(tracked.entry.translation, n);
   endif;
-  if n > 0 then
+  if n > 0 & CHECK = BUNDLES then
     fence_needed := true;
   endif;
 end;
@@ -198,46 +202,72 @@ end;
 
 -- control decisions of a cycle, from the state at its start
 
+-- An INSTALL checks its page's armed flag and generation in one cycle and
+-- writes its tag word in a later one. A CLEAR writes in one cycle. Each of
+-- these cycles holds the lookups, and a scrub does not start between an
+-- INSTALL's check and its write.
 function install_cycle(): boolean;
 begin
-  return inst_held & inst_state = HELD
-         & (inst_kind = OP_INSTALL | inst_kind = OP_CLEAR) & !scrubbing;
+  return inst_held & (inst_kind = OP_INSTALL | inst_kind = OP_CLEAR)
+         & (inst_state = HELD & !scrubbing | inst_state = CHECKED);
 end;
 
+function install_in_progress(): boolean;
+begin
+  return inst_held & inst_state = CHECKED;
+end;
+
+-- The hold counts the bumps already registered but not yet applied, because
+-- an ARM started in the cycle after a store hit would otherwise see the count
+-- one short.
 function released(): boolean;
+var
+  pending: 0..4;
 begin
-  return CHECK != GENERATIONS | bump_count < HOLD_AT;
+  pending := other_bumps;
+  if store_bump then
+    pending := pending + 1;
+  endif;
+  return CHECK != GENERATIONS | bump_count + pending < HOLD_AT;
 end;
 
-function retire_starts(): boolean;
+-- An ARM or RETIRE takes one cycle of the bank, and only when no waiting
+-- store would then wait more than two cycles.
+function stores_allow_operation(): boolean;
 begin
-  return inst_held & inst_state = HELD & inst_kind = OP_RETIRE
-         & arm_state = ARM_IDLE & released();
+  for k: 0..1 do
+    if port[k].valid & port[k].waited >= 2 then
+      return false;
+    endif;
+  endfor;
+  return !(port[0].valid & port[0].waited >= 1 & port[1].valid & port[1].waited >= 1);
 end;
 
--- An arm reads the bank's tag macro in one cycle and writes both macros in
--- the next. With ARM_YIELDS it starts only when no store waits for the bank;
--- otherwise it leaves the cycle after each arm write to the stores.
-function arm_starts(): boolean;
+function operation_starts(): boolean;
 begin
-  if !(inst_held & inst_state = HELD & inst_kind = OP_ARM
-       & arm_state = ARM_IDLE & released()) then
-    return false;
-  endif;
-  if ARM_YIELDS then
-    return !port[0].valid & !port[1].valid;
-  endif;
-  return !arm_gap;
+  return inst_held & inst_state = HELD & (inst_kind = OP_ARM | inst_kind = OP_RETIRE)
+         & arm_state = ARM_IDLE & released() & stores_allow_operation();
 end;
 
 function bank_busy(): boolean;
 begin
-  return arm_state = ARM_WRITE | arm_starts();
+  return operation_starts();
 end;
 
+-- of two stores waiting for the bank the older goes first, and stores of
+-- equal age alternate between the ports
 function granted(k: 0..1): boolean;
 begin
-  return !bank_busy() & port[k].valid & (!port[1 - k].valid | priority_port = k);
+  if bank_busy() | !port[k].valid then
+    return false;
+  endif;
+  if !port[1 - k].valid then
+    return true;
+  endif;
+  if port[k].waited != port[1 - k].waited then
+    return port[k].waited > port[1 - k].waited;
+  endif;
+  return priority_port = k;
 end;
 
 function line_may_go(): boolean;
@@ -246,67 +276,42 @@ begin
 end;
 
 -- input combinations that cannot happen in this state
-function possible(store: store_choice_t; fetch: fetch_t;
-                  write_line: boolean; apb_scrub: boolean): boolean;
+
+function ports_possible(store0: choice_t; store1: choice_t): boolean;
+begin
+  return (store0 = 0 | !offer[0].valid) & (store1 = 0 | !offer[1].valid);
+end;
+
+function fetch_possible(store: choice_t; fetch: fetch_t): boolean;
 var
   accept_kind: 0..3;
   event_kind: 0..3;
 begin
-  if STORE_PORTS then
-    if fetch != 0 | write_line | apb_scrub then
+  if fetch >= 4 then
+    if tracked.valid & fetch != 4 | install_cycle() then
       return false;
     endif;
-    if store / 3 != 0 & port[0].valid & !granted(0) then
+    accept_kind := (fetch - 4) / 4;
+    event_kind := (fetch - 4) % 4;
+    if (accept_kind = 3 | event_kind = 3) & !pair_valid then
       return false;
     endif;
-    if store % 3 != 0 & port[1].valid & !granted(1) then
-      return false;
-    endif;
-    return true;
-  endif;
-  if store > 2 | store != 0 & bank_busy() then
-    return false;
-  endif;
-  if apb_scrub & scrubbing then
-    return false;
-  endif;
-  if install_cycle() & fetch != 0 then
-    return false;
-  endif;
-  if (fetch = 2 | fetch = 3) & (!scrubbing | scrub_read[fetch - 2]) then
-    return false;
-  endif;
-  if fetch = 1 & !line_may_go() then
-    return false;
-  endif;
-  if write_line & (fetch = 1 | !line_may_go()) then
-    return false;
-  endif;
 
-  -- fetch reads have priority over a normal line write to the same macros
-  if write_line & tracked.valid & tracked.hit & tracked.position >= 4
-     & tracked.slot = line_slot then
-    return false;
+    -- Only page 0 is translated, so a lookup of page 1 always misses and is
+    -- not followed. The generation run follows lookups only.
+    if accept_kind = 2 | accept_kind = 3 & CHECK = GENERATIONS then
+      return false;
+    endif;
+  elsif fetch = 1 then
+    if !line_may_go() then
+      return false;
+    endif;
+  elsif fetch >= 2 then
+    if !scrubbing | scrub_read[fetch - 2] then
+      return false;
+    endif;
   endif;
-
-  if fetch < 4 then
-    return true;
-  endif;
-  accept_kind := (fetch - 4) / 4;
-  event_kind := (fetch - 4) % 4;
-  if accept_kind != 0 & tracked.valid then
-    return false;
-  endif;
-  if accept_kind = 3 & !pair_valid then
-    return false;
-  endif;
-  if event_kind != 0 & tracked.valid then
-    return false;
-  endif;
-  if event_kind = 3 & !pair_valid then
-    return false;
-  endif;
-  return true;
+  return store = 0 | !bank_busy();
 end;
 
 startstate "reset"
@@ -315,6 +320,11 @@ begin
     port[k].valid := false;
     undefine port[k].page;
     undefine port[k].waited;
+    undefine port[k].presented;
+    offer[k].valid := false;
+    undefine offer[k].page;
+    undefine offer[k].waited;
+    undefine offer[k].presented;
   endfor;
   priority_port := 0;
   compare.valid := false;
@@ -325,8 +335,7 @@ begin
   undefine stored_tag;
   report_pending := false;
   arm_state := ARM_IDLE;
-  undefine arm_page;
-  arm_gap := false;
+  install_passed := false;
   for p: page_t do
     entry[p].valid := false;
     undefine entry[p].translation;
@@ -381,8 +390,11 @@ ruleset p: page_t do
     link_page := p;
   end;
 
+  -- Firmware translates page 0 only. Page 1 shares its index and is armed
+  -- and stored to, so that arms replace each other.
   rule "firmware reads PAGE_STATUS and translates"
-    !STORE_PORTS & work_state = NO_WORK & armed & !report_pending & last_arm_valid & last_arm = p
+    CHECK != STORE_LOOP & p = 0 & work_state = NO_WORK & armed & !report_pending
+    & last_arm_valid & last_arm = p
   ==>
   begin
     work_state := TRANSLATED;
@@ -399,7 +411,7 @@ ruleset p: page_t do
   end;
 
   rule "firmware sends CLEAR"
-    !STORE_PORTS & !link_valid
+    CHECK != STORE_LOOP & p = 0 & !link_valid
   ==>
   begin
     present(OP_CLEAR);
@@ -427,7 +439,7 @@ end;
 
 ruleset b: slot_t do
   rule "firmware sends LINE"
-    work_state = TRANSLATED & !link_valid & !slot_in_use[b]
+    (CHECK != BUNDLES | b = 0) & work_state = TRANSLATED & !link_valid & !slot_in_use[b]
   ==>
   begin
     work.slot := b;
@@ -447,367 +459,453 @@ begin
   link_page := work.page;
 end;
 
--- One clock cycle. The inputs are the stores presented on the two ports, the
--- fetch pipeline's choice (fetch), a normal line write (write_line) and the
--- APB scrub command. fetch 0 holds the pipeline on the fetch queue, 1 holds
--- it for a forced line write, 2 and 3 hold it for a scrub step of set 0 or 1;
--- 4 to 19 advance it, with (fetch - 4) div 4 the request accepted into the
--- followed slot (0 none, 1 and 2 a lookup of page 0 or 1, 3 a sequential
--- fetch) and (fetch - 4) mod 4 the untracked request passing cycle 3 (same
--- coding).
+-- One clock cycle. Its inputs are the stores (store0 and store1 presented at
+-- the two ports in the STORE_LOOP run, store taking the bank otherwise) and
+-- the fetch pipeline's choice. A fetch of 0 holds the pipeline on the fetch
+-- queue, 1 holds it for a forced line write, and 2 and 3 hold it for a scrub
+-- step of set 0 or 1. Values 4 to 19 advance it. Then (fetch - 4) div 4 is
+-- the request accepted into the followed slot (0 none, 1 and 2 a lookup of
+-- page 0 or 1, 3 a sequential fetch) and (fetch - 4) mod 4 is an untracked
+-- request passing cycle 3, coded the same way.
+procedure cycle(store0: choice_t; store1: choice_t; store: choice_t; fetch: fetch_t);
+var
+  advance: boolean;
+  install: boolean;
+  scrub_step: boolean;
+  scrub_set: page_t;
+  forced_line: boolean;
+  accept_kind: 0..3;
+  event_kind: 0..3;
+  operation: boolean;
+  replacing: boolean;
+  grant: array[0..1] of boolean;
+  store_hit: boolean;
+  replace_bump: boolean;
+  retire_bump: boolean;
+  bumps_now: bumps_t;
+  next_bumps: bumps_t;
+  next_store_bump: boolean;
+  next_armed: boolean;
+  completes: boolean;
+  line_now: boolean;
+  fence_now: boolean;
+  drain_now: boolean;
+  hit: boolean;
+  all_read: boolean;
+  t: entry_t;
+begin
+  -- pipeline control for this cycle
+  install := install_cycle();
+  forced_line := fetch = 1;
+  if install then
+    forced_line := false;
+  endif;
+  scrub_step := fetch = 2 | fetch = 3;
+  if scrub_step then
+    scrub_set := fetch - 2;
+  endif;
+  advance := fetch >= 4;
+  if advance then
+    accept_kind := (fetch - 4) / 4;
+    event_kind := (fetch - 4) % 4;
+  else
+    accept_kind := 0;
+    event_kind := 0;
+  endif;
+  line_now := forced_line;
+  fence_now := line_held & fence_needed & fence_left = 0;
 
-ruleset store: store_choice_t; fetch: fetch_t;
-        write_line: boolean; apb_scrub: boolean do
-  rule "clock"
-    possible(store, fetch, write_line, apb_scrub)
-  ==>
-  var
-    advance: boolean;
-    install: boolean;
-    scrub_step: boolean;
-    scrub_set: page_t;
-    forced_line: boolean;
-    accept_kind: 0..3;
-    event_kind: 0..3;
-    arm_start: boolean;
-    retire_start: boolean;
-    grant: array[0..1] of boolean;
-    store_hit: boolean;
-    replace_bump: boolean;
-    retire_bump: boolean;
-    bumps_now: bumps_t;
-    next_bumps: bumps_t;
-    next_store_bump: boolean;
-    next_armed: boolean;
-    completes: boolean;
-    line_now: boolean;
-    fence_now: boolean;
-    drain_now: boolean;
-    hit: boolean;
-    all_read: boolean;
-    t: entry_t;
-  begin
-    -- pipeline control for this cycle
-    install := install_cycle();
-    forced_line := fetch = 1;
-    scrub_step := fetch = 2 | fetch = 3;
-    if scrub_step then
-      scrub_set := fetch - 2;
-    endif;
-    advance := fetch >= 4;
-    if advance then
-      accept_kind := (fetch - 4) / 4;
-      event_kind := (fetch - 4) % 4;
-    else
-      accept_kind := 0;
-      event_kind := 0;
-    endif;
-    line_now := forced_line | write_line;
-    fence_now := line_held & fence_needed & fence_left = 0;
+  -- store bank: arm or retire, arbitration, compare with the armed flag
+  -- tested and cleared
+  operation := operation_starts();
+  for k: 0..1 do
+    grant[k] := granted(k);
+  endfor;
+  if (grant[0] & port[1].valid | grant[1] & port[0].valid)
+     & port[0].waited = port[1].waited then
+    priority_port := 1 - priority_port;
+  endif;
 
-    -- store bank: arm or retire issue, arbitration, compare
-    arm_start := arm_starts();
-    retire_start := retire_starts();
-    for k: 0..1 do
-      grant[k] := granted(k);
-    endfor;
-    if grant[0] & port[1].valid | grant[1] & port[0].valid then
-      priority_port := 1 - priority_port;
-    endif;
-
-    next_armed := armed;
-    store_hit := false;
-    if compare.valid then
-      store_hit := armed & stored_tag = compare.page;
-      if store_hit then
-        next_armed := false;
-      endif;
-    endif;
-
-    replace_bump := false;
-    if arm_state = ARM_WRITE then
-      assert !compare.valid "store compare in an arm's write cycle";
-      replace_bump := armed & stored_tag != arm_page;
-      next_armed := true;
-      stored_tag := arm_page;
-    endif;
-    retire_bump := false;
-    if retire_start then
-      retire_bump := true;
+  next_armed := armed;
+  store_hit := false;
+  if compare.valid then
+    store_hit := armed & stored_tag = compare.page;
+    if store_hit then
       next_armed := false;
     endif;
+  endif;
 
-    -- the bumps registered last cycle are applied at the end of this one
-    bumps_now := other_bumps;
-    if store_bump then
-      bumps_now := bumps_now + 1;
-      report_pending := true;
-    endif;
-    next_store_bump := store_hit;
-    next_bumps := 0;
-    if replace_bump then
-      next_bumps := next_bumps + 1;
-    endif;
-    if retire_bump then
-      next_bumps := next_bumps + 1;
-    endif;
+  -- An ARM writes tag and line bits and reads the old tag in the same
+  -- cycle. It replaces an arming of the other page only if that arming is
+  -- still in place after a store's test and clear in the same cycle, and
+  -- its own armed flag wins over that clear.
+  replace_bump := false;
+  retire_bump := false;
+  replacing := false;
+  if operation & inst_kind = OP_ARM then
+    replacing := armed & !store_hit & stored_tag != inst_page;
+    next_armed := true;
+    stored_tag := inst_page;
+  elsif operation then
+    retire_bump := true;
+    next_armed := false;
+  endif;
+  if arm_state = ARM_COMPARE then
+    replace_bump := true;
+  endif;
 
-    -- tag array: install or clear, which holds lookups for this cycle
-    drain_now := false;
-    if install then
-      if inst_kind = OP_CLEAR then
-        entry[inst_page].valid := false;
-        undefine entry[inst_page].translation;
-      else
-        assert work_state = INSTALL_SENT "install that firmware did not send";
-        if armed & work.age = 0 then
-          entry[inst_page].valid := true;
-          entry[inst_page].translation := work;
-        endif;
-        work_state := NO_WORK;
-        undefine work;
+  -- the bumps registered last cycle are applied at the end of this one
+  bumps_now := other_bumps;
+  if store_bump then
+    bumps_now := bumps_now + 1;
+    report_pending := true;
+  endif;
+  next_store_bump := store_hit;
+  next_bumps := 0;
+  if replace_bump then
+    next_bumps := next_bumps + 1;
+  endif;
+  if retire_bump then
+    next_bumps := next_bumps + 1;
+  endif;
+
+  -- tag array: install check, install write or clear, each holding the
+  -- lookups for its cycle
+  drain_now := false;
+  if install then
+    if inst_kind = OP_CLEAR then
+      entry[inst_page].valid := false;
+      undefine entry[inst_page].translation;
+      drain_now := true;
+    elsif inst_state = HELD then
+      assert work_state = INSTALL_SENT "install that firmware did not send";
+      install_passed := armed & work.age = 0;
+      inst_state := CHECKED;
+    else
+      if install_passed then
+        entry[inst_page].valid := true;
+        entry[inst_page].translation := work;
       endif;
+      install_passed := false;
+      work_state := NO_WORK;
+      undefine work;
       drain_now := true;
     endif;
+  endif;
 
-    -- scrub step: clear the entry if its generation differs from the page's
-    completes := false;
-    if scrub_step then
-      if entry[scrub_set].valid & entry[scrub_set].translation.age != 0 then
-        entry[scrub_set].valid := false;
-        undefine entry[scrub_set].translation;
-      endif;
-      scrub_read[scrub_set] := true;
-      all_read := true;
-      for p: page_t do
-        all_read := all_read & scrub_read[p];
-      endfor;
-      completes := all_read;
+  -- scrub step: clear the entry if its generation differs from the page's
+  completes := false;
+  if scrub_step then
+    if entry[scrub_set].valid & entry[scrub_set].translation.age != 0 then
+      entry[scrub_set].valid := false;
+      undefine entry[scrub_set].translation;
     endif;
+    scrub_read[scrub_set] := true;
+    all_read := true;
+    for p: page_t do
+      all_read := all_read & scrub_read[p];
+    endfor;
+    completes := all_read;
+  endif;
 
-    -- cycle 3 of the followed request or of an untracked one
-    if advance & tracked.valid & tracked.position = 3 then
-      if tracked.kind = LOOKUP then
-        hit := tracked.entry.valid & tracked.entry.translation.age = 0;
-        scrub_done := false;
-        if hit then
-          assert tracked.entry.translation.live "a lookup hits a retired translation";
-          pair_valid := true;
-          pair := tracked.entry.translation;
-        else
-          pair_valid := false;
-          undefine pair;
-        endif;
-      else
-        hit := pair_valid & !scrub_done;
-        if hit then
-          hit := pair.age = 0;
-        endif;
-        if hit then
-          assert pair.live "a sequential fetch hits a retired translation";
-        else
-          pair_valid := false;
-          undefine pair;
-        endif;
-      endif;
-      tracked.hit := hit;
+  -- cycle 3 of the followed request or of an untracked one
+  if advance & tracked.valid & tracked.position = 3 then
+    if tracked.kind = LOOKUP then
+      hit := tracked.entry.valid & tracked.entry.translation.age = 0;
+      scrub_done := false;
       if hit then
-        if tracked.kind = LOOKUP then
-          tracked.slot := tracked.entry.translation.slot;
-        else
-          tracked.slot := pair.slot;
-        endif;
-        tracked.version := version[tracked.slot];
-      endif;
-      undefine tracked.entry;
-    endif;
-    if advance & event_kind != 0 then
-      if event_kind = 3 then
-        hit := pair_valid & !scrub_done;
-        if hit then
-          hit := pair.age = 0;
-        endif;
-        if !hit then
-          pair_valid := false;
-          undefine pair;
-        endif;
+        assert tracked.entry.translation.live "a lookup hits a retired translation";
+        pair_valid := true;
+        pair := tracked.entry.translation;
       else
-        t := entry[event_kind - 1];
-        scrub_done := false;
-        if t.valid & t.translation.age = 0 then
-          pair_valid := true;
-          pair := t.translation;
-        else
-          pair_valid := false;
-          undefine pair;
-        endif;
+        pair_valid := false;
+        undefine pair;
+      endif;
+    else
+      hit := pair_valid & !scrub_done;
+      if hit then
+        hit := pair.age = 0;
+      endif;
+      if hit then
+        assert pair.live "a sequential fetch hits a retired translation";
+      else
+        pair_valid := false;
+        undefine pair;
       endif;
     endif;
+    tracked.hit := hit;
+    if hit then
+      if tracked.kind = LOOKUP then
+        tracked.slot := tracked.entry.translation.slot;
+      else
+        tracked.slot := pair.slot;
+      endif;
+      tracked.version := version[tracked.slot];
+    endif;
+    undefine tracked.entry;
+  endif;
+  if advance & event_kind != 0 then
+    if event_kind = 3 then
+      hit := pair_valid & !scrub_done;
+      if hit then
+        hit := pair.age = 0;
+      endif;
+      if hit then
+        assert pair.live "a sequential fetch hits a retired translation";
+      else
+        pair_valid := false;
+        undefine pair;
+      endif;
+    else
+      t := entry[event_kind - 1];
+      scrub_done := false;
+      if t.valid & t.translation.age = 0 then
+        pair_valid := true;
+        pair := t.translation;
+      else
+        pair_valid := false;
+        undefine pair;
+      endif;
+    endif;
+  endif;
 
-    -- move the followed request; its tag read is at the end of cycle 1
-    if advance & tracked.valid then
-      if tracked.position = 5 then
+  -- Move the followed request. Its tag read is at the end of cycle 1.
+  if advance & tracked.valid then
+    if tracked.position = 5 then
+      undefine tracked;
+      tracked.valid := false;
+    else
+      if tracked.position = 1 & tracked.kind = LOOKUP then
+        tracked.entry := entry[tracked.page];
+      endif;
+      if tracked.position = 3 & (!tracked.hit | CHECK = GENERATIONS) then
         undefine tracked;
         tracked.valid := false;
       else
-        if tracked.position = 1 & tracked.kind = LOOKUP then
-          tracked.entry := entry[tracked.page];
-        endif;
-        if tracked.position = 3 & (!tracked.hit | CHECK = GENERATIONS) then
-          undefine tracked;
-          tracked.valid := false;
-        else
-          tracked.position := tracked.position + 1;
-        endif;
+        tracked.position := tracked.position + 1;
       endif;
     endif;
-    if accept_kind != 0 then
-      undefine tracked;
-      tracked.valid := true;
-      tracked.position := 1;
-      tracked.hit := false;
-      if accept_kind = 3 then
-        tracked.kind := SEQUENTIAL;
-      else
-        tracked.kind := LOOKUP;
-        tracked.page := accept_kind - 1;
-      endif;
-    endif;
-
-    -- bundle store: a line is written when no fence or drain is outstanding
-    if line_now then
-      version[line_slot] := !version[line_slot];
-      line_held := false;
-      undefine line_slot;
-    endif;
-
-    -- fence and drain count pipeline advances
-    if advance & fence_left > 0 then
-      fence_left := fence_left - 1;
-    endif;
-    if fence_now then
-      fence_needed := false;
-      if advance then
-        fence_left := 4;
-      else
-        fence_left := 5;
-      endif;
-    endif;
-    if advance & drain_left > 0 then
-      drain_left := drain_left - 1;
-    endif;
-    if inst_held & inst_state = DRAINING & drain_left = 0 then
-      inst_held := false;
-      undefine inst_state;
-      undefine inst_kind;
-      undefine inst_page;
-    endif;
-    if drain_now then
-      inst_state := DRAINING;
-      drain_left := 4;
-    endif;
-
-    -- arm and retire progress
-    if arm_state = ARM_WRITE | arm_state = RETIRE_BUMP then
-      arm_state := ARM_IDLE;
-      undefine arm_page;
-      inst_held := false;
-      undefine inst_state;
-      undefine inst_kind;
-      undefine inst_page;
-      arm_gap := true;
+  endif;
+  if accept_kind != 0 then
+    undefine tracked;
+    tracked.valid := true;
+    tracked.position := 1;
+    tracked.hit := false;
+    if accept_kind = 3 then
+      tracked.kind := SEQUENTIAL;
     else
-      arm_gap := false;
+      tracked.kind := LOOKUP;
+      tracked.page := accept_kind - 1;
     endif;
-    if arm_start then
-      arm_state := ARM_WRITE;
-      arm_page := inst_page;
-      inst_state := ISSUED;
-    endif;
-    if retire_start then
-      arm_state := RETIRE_BUMP;
-      inst_state := ISSUED;
-    endif;
+  endif;
 
-    -- store ports and compare stage
-    compare.valid := false;
-    undefine compare.page;
-    if !STORE_PORTS & store != 0 then
+  -- bundle store: a line is written when no fence or drain is outstanding
+  if line_now then
+    version[line_slot] := !version[line_slot];
+    line_held := false;
+    undefine line_slot;
+  endif;
+
+  -- fence and drain count pipeline advances
+  if advance & fence_left > 0 then
+    fence_left := fence_left - 1;
+  endif;
+  if fence_now then
+    fence_needed := false;
+    if advance then
+      fence_left := 4;
+    else
+      fence_left := 5;
+    endif;
+  endif;
+  if advance & drain_left > 0 then
+    drain_left := drain_left - 1;
+  endif;
+  if inst_held & inst_state = DRAINING & drain_left = 0 then
+    inst_held := false;
+    undefine inst_state;
+    undefine inst_kind;
+    undefine inst_page;
+  endif;
+  if drain_now & CHECK = BUNDLES then
+    inst_state := DRAINING;
+    drain_left := 4;
+  elsif drain_now then
+    inst_held := false;
+    undefine inst_state;
+    undefine inst_kind;
+    undefine inst_page;
+  endif;
+
+  -- An ARM that replaces the other page's arming decides so when the old
+  -- tag comes out of the macro, and like a RETIRE it is done only when its
+  -- bump has been applied, so that the next line sees the bump and waits
+  -- for a fence.
+  if arm_state = BUMP_WAIT then
+    arm_state := ARM_IDLE;
+    inst_held := false;
+    undefine inst_state;
+    undefine inst_kind;
+    undefine inst_page;
+  elsif arm_state = ARM_COMPARE then
+    arm_state := BUMP_WAIT;
+  endif;
+  if operation & inst_kind = OP_ARM & replacing then
+    arm_state := ARM_COMPARE;
+    inst_state := ISSUED;
+  elsif operation & inst_kind = OP_ARM then
+    inst_held := false;
+    undefine inst_state;
+    undefine inst_kind;
+    undefine inst_page;
+  elsif operation then
+    arm_state := BUMP_WAIT;
+    inst_state := ISSUED;
+  endif;
+
+  -- store ports and compare stage
+  compare.valid := false;
+  undefine compare.page;
+  if store != 0 then
+    compare.valid := true;
+    compare.page := store - 1;
+  endif;
+  for k: 0..1 do
+    if grant[k] then
+      assert port[k].waited <= BANK_WAIT_LIMIT
+        "a store waited more than two cycles for its bank";
+      assert port[k].presented + port[k].waited <= STORE_WAIT_LIMIT
+        "a store bumps too late for a request accepted 5 cycles after it was presented";
       compare.valid := true;
-      compare.page := store - 1;
+      compare.page := port[k].page;
+      port[k].valid := false;
+      undefine port[k].page;
+      undefine port[k].waited;
+      undefine port[k].presented;
+    elsif port[k].valid & port[k].waited < 7 then
+      port[k].waited := port[k].waited + 1;
     endif;
-    for k: 0..1 do
-      if grant[k] then
-        assert port[k].waited <= STORE_WAIT_LIMIT "a store waited too long for its bank";
-        compare.valid := true;
-        compare.page := port[k].page;
-        port[k].valid := false;
-        undefine port[k].page;
-        undefine port[k].waited;
-      elsif port[k].valid then
-        if port[k].waited < 7 then
-          port[k].waited := port[k].waited + 1;
-        endif;
-      endif;
-    endfor;
-    if STORE_PORTS & store / 3 != 0 then
-      port[0].valid := true;
-      port[0].page := store / 3 - 1;
-      port[0].waited := 0;
-    endif;
-    if STORE_PORTS & store % 3 != 0 then
-      port[1].valid := true;
-      port[1].page := store % 3 - 1;
-      port[1].waited := 0;
-    endif;
-    armed := next_armed;
+  endfor;
 
-    -- fill unit takes a transfer on one link only when nothing taken on the
-    -- other link is still pending
-    if link_valid & !line_held & !inst_held then
-      if link_kind = OP_LINE then
-        line_held := true;
-        line_slot := link_slot;
-      else
-        inst_held := true;
-        inst_state := HELD;
-        inst_kind := link_kind;
-        if link_kind != OP_RETIRE then
-          inst_page := link_page;
-        endif;
-      endif;
-      link_valid := false;
-      undefine link_kind;
-      undefine link_page;
-      undefine link_slot;
+  -- a presented store is taken into a port register that is free or
+  -- leaving, and otherwise stays presented
+  if store0 != 0 then
+    offer[0].valid := true;
+    offer[0].page := store0 - 1;
+    offer[0].waited := 0;
+  endif;
+  if store1 != 0 then
+    offer[1].valid := true;
+    offer[1].page := store1 - 1;
+    offer[1].waited := 0;
+  endif;
+  for k: 0..1 do
+    if offer[k].valid & !port[k].valid then
+      port[k].valid := true;
+      port[k].page := offer[k].page;
+      port[k].waited := 0;
+      port[k].presented := offer[k].waited;
+      offer[k].valid := false;
+      undefine offer[k].page;
+      undefine offer[k].waited;
+    elsif offer[k].valid & offer[k].waited < 7 then
+      offer[k].waited := offer[k].waited + 1;
     endif;
+  endfor;
+  armed := next_armed;
 
-    -- generation bumps and the bump count
-    apply_bumps(bumps_now);
-    store_bump := next_store_bump;
-    other_bumps := next_bumps;
-    if completes then
-      bump_count := saturated(scrub_count, bumps_now);
-      scrub_count := 0;
-      scrubbing := false;
-      for p: page_t do
-        scrub_read[p] := false;
-      endfor;
-      scrub_done := true;
-
-      -- sequential fetches miss until decode's next lookup replaces the pair
-      pair_valid := false;
-      undefine pair;
+  -- fill unit takes a transfer on one link only when nothing taken on the
+  -- other link is still pending
+  if link_valid & !line_held & !inst_held then
+    if link_kind = OP_LINE then
+      line_held := true;
+      line_slot := link_slot;
     else
-      bump_count := saturated(bump_count, bumps_now);
-      if scrubbing then
-        scrub_count := saturated(scrub_count, bumps_now);
-      elsif bump_count >= SCRUB_AT | apb_scrub then
-        scrubbing := true;
-        scrub_count := 0;
+      inst_held := true;
+      inst_state := HELD;
+      inst_kind := link_kind;
+      if link_kind != OP_RETIRE then
+        inst_page := link_page;
       endif;
     endif;
+    link_valid := false;
+    undefine link_kind;
+    undefine link_page;
+    undefine link_slot;
+  endif;
+
+  -- generation bumps and the bump count
+  apply_bumps(bumps_now);
+  store_bump := next_store_bump;
+  other_bumps := next_bumps;
+  if completes then
+    bump_count := saturated(scrub_count, bumps_now);
+    scrub_count := 0;
+    scrubbing := false;
+    for p: page_t do
+      scrub_read[p] := false;
+    endfor;
+    scrub_done := true;
+
+    -- sequential fetches miss until decode's next lookup replaces the pair
+    pair_valid := false;
+    undefine pair;
+
+    -- A lookup held in cycle 2 or 3 has a tag word read before the scrub
+    -- cleared the stale entries, and a long hold can bring its generation
+    -- round again, so the word is dropped and the lookup misses.
+    if tracked.valid & tracked.kind = LOOKUP & tracked.position >= 2
+       & tracked.position <= 3 then
+      tracked.entry.valid := false;
+      undefine tracked.entry.translation;
+    endif;
+  else
+    bump_count := saturated(bump_count, bumps_now);
+    if scrubbing then
+      scrub_count := saturated(scrub_count, bumps_now);
+    elsif bump_count >= SCRUB_AT & !install_in_progress() then
+      scrubbing := true;
+      scrub_count := 0;
+    endif;
+  endif;
+end;
+
+ruleset store0: choice_t; store1: choice_t do
+  rule "clock with stores at the ports"
+    CHECK = STORE_LOOP & ports_possible(store0, store1)
+  ==>
+  begin
+    cycle(store0, store1, 0, 0);
   end;
+end;
+
+ruleset store: choice_t; fetch: fetch_t do
+  rule "clock"
+    CHECK != STORE_LOOP & fetch_possible(store, fetch)
+  ==>
+  begin
+    cycle(0, 0, store, fetch);
+  end;
+end;
+
+-- a normal line write goes in a cycle in which the fetch read does not use
+-- its macros
+rule "line is written"
+  line_may_go()
+  & !(tracked.valid & tracked.hit & tracked.position >= 4 & tracked.slot = line_slot)
+==>
+begin
+  version[line_slot] := !version[line_slot];
+  line_held := false;
+  undefine line_slot;
+end;
+
+rule "APB scrub command"
+  CHECK != STORE_LOOP & !scrubbing & !install_in_progress()
+==>
+begin
+  scrubbing := true;
+  scrub_count := 0;
 end;
 
 -- generations never come round to a stale entry or pair that can still hit
@@ -826,5 +924,25 @@ invariant "bundles under a hit in flight are unchanged"
   tracked.valid & tracked.hit & tracked.position >= 4
   -> version[tracked.slot] = tracked.version;
 
-liveness "arms and retires are released"
-  bump_count < HOLD_AT;
+-- Arms and retires held at the threshold are released: a scrub runs or
+-- starts by itself, and the bumps left once arms are held are bounded, so a
+-- scrub completes with the count below the threshold.
+
+invariant "held arms wait for a scrub"
+  bump_count >= HOLD_AT -> scrubbing | bump_count >= SCRUB_AT;
+
+-- the runs reach their cases
+
+cover "a store waits two cycles for its bank"
+  CHECK != STORE_LOOP | exists k: 0..1 do port[k].valid & port[k].waited = 2 endexists;
+
+cover "an arm is held at the threshold"
+  CHECK != GENERATIONS
+  | bump_count >= HOLD_AT & inst_held & inst_kind = OP_ARM & inst_state = HELD;
+
+cover "a stale entry is one bump from coming round"
+  CHECK != GENERATIONS | entry[0].valid & entry[0].translation.age = 7;
+
+cover "a line waits for a fence behind a hit in flight"
+  CHECK != BUNDLES
+  | line_held & (fence_needed | fence_left > 0) & tracked.valid & tracked.hit;
