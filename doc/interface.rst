@@ -101,7 +101,9 @@ and ``fetch_gen`` are ignored. It hits when all of these hold for a way of the s
 
 * the entry is valid, and its context and PC bits 39:8 equal the request's,
 * the current generation of the entry's page index equals the entry's generation,
-* CTRL.LOOKUP_EN is 1.
+* CTRL.LOOKUP_EN is 1,
+* no scrub completed while the lookup's tag word was on its way to the generation check (see
+  Scrub).
 
 If several ways meet every condition, which firmware should never allow, the lowest-numbered
 way wins. A hit beat has ``bundle_hit`` high, ``bundle_addr`` = {bundle pointer, 2'b00}, the
@@ -199,8 +201,11 @@ Any other install is dropped and changes nothing. Both outcomes are counted.
 **ARM** protects a page. If the index is armed with a different page, that page's generation
 is bumped first, with no report, and the bump is counted for the scrub. The page's tag and
 mask are then written, replacing any earlier mask, and the index is armed. Arming the page that
-is already armed at the index replaces the mask with no bump. When an ARM replaces another
-page, PAGE_STATUS.ARMED may read 1 for one cycle before PAGE_STATUS.GEN shows the bump.
+is already armed at the index replaces the mask with no bump. The ARM replaces the other page
+only if that arming is still in place when the ARM is checked. A store hit checked before the
+ARM has already bumped and disarmed the index, and the ARM then arms its page with no second
+bump. When an ARM replaces another page, PAGE_STATUS.ARMED may read 1 for one cycle before
+PAGE_STATUS.GEN shows the bump.
 
 **RETIRE** bumps the generation of the index and disarms it, with no report, whether or not
 the index was armed.
@@ -217,7 +222,8 @@ performed in the order of acceptance.
 * A line is complete when it has been written.
 * An INSTALL or CLEAR is complete when every request that read the tag array before its write
   has read its bundles. An INSTALL that fails its check is complete at once.
-* An ARM is complete when its tag and mask are written and the index is armed.
+* An ARM is complete when its tag and mask are written and the index is armed. An ARM that
+  replaces another page is complete only when its bump has also been applied.
 * A RETIRE is complete when its bump has been applied.
 
 The first cycle after a transfer in which either fill ready is high again therefore follows its
@@ -226,8 +232,9 @@ completion, and the order rules below use that cycle as the visible end of an op
 After every generation bump (a store hit, an ARM that replaces a page, or a RETIRE) the fill
 unit owes a fence. A line that finds a fence owed waits until the fence has passed the fetch
 pipeline, which means that every request accepted before the fence entered has read its
-bundles. INSTALL and CLEAR wait while a scrub runs. ARM and RETIRE wait while the bump count is
-6 or more. Lines behind a waiting operation wait too.
+bundles. INSTALL and CLEAR wait while a scrub runs. ARM and RETIRE wait while the bump count,
+counting also the bumps that are applied at the end of the current cycle, is 6 or more. Lines
+behind a waiting operation wait too.
 
 
 Stores
@@ -286,6 +293,13 @@ When a scrub completes, the bumps counted since its start become the new count, 
 scrub-done flag is set. The flag is cleared when the next lookup passes its generation check,
 and while it is set every sequential fetch misses. STATUS.SCRUB_BUSY is set from the request
 for a scrub to its completion, and STATUS.SCRUB_DONE_FLAG shows the flag.
+
+A completion also makes at most one lookup miss, whether or not its entry is current. If the
+pipeline moves in the completion cycle, it is the lookup accepted two cycles before, if any,
+whose tag word then goes to its generation check. If the pipeline holds in that cycle, it is
+the lookup waiting at its generation check, if any. Its tag word was read before the scrub's
+last write-back, and a long hold could otherwise bring the generation of a stale word round to
+it again. Other lookups and sequential fetches are not affected by this rule.
 
 
 APB
@@ -498,8 +512,15 @@ after its transfer in which either fill ready is high. The last column names the
      - S1
    * - An ARM of an index armed with another page
      - The other page's generation is bumped first (no report, counted for the scrub), and
-       its translations miss from then on. The new page is armed after.
+       its translations miss from then on. The new page is armed after. The ARM is complete
+       only when the bump has been applied, so a line accepted after it waits for a fence.
      - R3
+   * - A store hit and an ARM of another page at its index
+     - If the store is checked first, it disarms the index, bumps it and reports it, and the
+       ARM then arms its page with no second bump. If the ARM is first, it bumps the index
+       for the replaced page, and the store is checked against the new page. The arming is
+       bumped once either way.
+     -
    * - An ARM of the page already armed at its index
      - The mask is replaced with no bump. A store checked before the write uses the old mask.
      -
@@ -508,8 +529,8 @@ after its transfer in which either fill ready is high. The last column names the
        cycle later than ARMED, and an INSTALL made with the older generation is dropped.
      - R2
    * - ARM or RETIRE while the bump count is 6 or more
-     - It waits until a scrub completes and the count falls below 6. Transfers behind it
-       wait.
+     - It waits until a scrub completes and the count falls below 6. The count here includes
+       the bumps that are applied at the end of the current cycle. Transfers behind it wait.
      - S3
    * - A scrub start while a scrub runs
      - A CMD.SCRUB write is ignored. A count of 3 or more at completion starts the next scrub
@@ -517,7 +538,12 @@ after its transfer in which either fill ready is high. The last column names the
      -
    * - A scrub and requests
      - Slots taken by the scrub delay requests. An entry that the scrub clears was stale and
-       missed already, so no beat changes.
+       missed already, so no beat changes, except for the lookup of the next case.
+     -
+   * - A scrub's completion and lookups
+     - The lookup whose tag word is on its way to the generation check in the completion
+       cycle misses, even with a current entry (see Scrub). Without a hold that is the
+       lookup accepted two cycles before the completion. Other lookups are not affected.
      -
    * - A scrub's completion and sequential fetches
      - From the completion until the next lookup passes its generation check, every
@@ -597,3 +623,7 @@ The block keeps translations right only if firmware and L2 follow these rules.
    link has been accepted.
 7. On a page report firmware retranslates the page if it still needs it, arming it again by
    rule 2, since a store hit leaves the page disarmed.
+8. Firmware drops every translation not yet sent to install when it arms or retires that
+   translation's page index or takes a report of it, and makes the translation again from a
+   new read. At most one bump then falls between its read of GEN and its INSTALL, so an INSTALL
+   never passes its check with a generation that has come round.

@@ -299,6 +299,18 @@ n+4 and n+5 for lookups and for sequential fetches.
 The armed flag is tested and cleared in the compare cycle, so a page bumps at most once for
 each arming. The pending report flag is set on the same edge as the bump.
 
+An ARM or RETIRE passes the same bank stages. The protection unit registers it, it takes its
+bank's cycle two cycles later, and it compares in the next cycle. An ARM writes the tag and line
+bits in its bank cycle, and since a read in a write cycle returns the old word, the old tag
+comes out for the compare. The ARM replaces an arming, and bumps the index, only if the index is
+still armed with another page in its compare cycle. A store checked before it has cleared the
+flag by then, and no store compares in the same cycle of that bank, so an arming is bumped once,
+by a store hit or by the ARM, never by both. The ARM sets the armed flag at the end of its
+compare cycle, and a RETIRE clears it and bumps. The bump of either is registered at that edge
+and applied at the end of the next cycle, and the done pulse to the fill unit comes in that same
+next cycle. The fill unit therefore owes a fence before it can accept the next line, and the
+operation's completion, which firmware sees as the fill ready rising again, follows the bump.
+
 
 Scrub and bump count
 --------------------
@@ -315,19 +327,40 @@ copied into the first when that scrub completes.
   page's current one. It takes a slot at least once every 8 cycles, so it completes within
   256 sets of at most two slots each, about 4,100 cycles at worst.
 * INSTALL and CLEAR wait while a scrub runs, so that a write-back never erases a newer entry.
-* The fill unit starts no ARM or RETIRE while the count is 6 or more.
+* The fill unit starts no ARM or RETIRE while the count plus the bumps registered and not yet
+  applied is 6 or more. The tag array adds the protection unit's registered bump outputs to
+  the count for this hold.
+* A completed scrub drops the tag word of the lookup that moves into cycle 3, or stays there,
+  on the completing edge, and that lookup misses.
 
 The thresholds work as follows. The count includes every bump since the start of the last
-completed scrub, so it is never below the bumps of any one index in that time. When the last
-ARM or RETIRE was started the count was at most 5. After that an index can be bumped twice more
-at most, once for the arming in place or by the operation itself (a replaced arming or a
-retire) and once by a store hit on a new arming, because a store hit disarms its page and
-nothing arms it again. An index therefore takes at most 7 bumps before the next scrub
-completes, and a scrub that starts after an entry went stale clears it before its page's
-generation comes round again. The same bound covers sequential fetches through the scrub-done
-flag. The flag is set when a scrub completes and cleared when the next lookup passes cycle 3,
-and sequential fetches miss while it is set. Decode continues only its latest lookup's
-translation, so a sequential fetch with a generation 8 bumps old always meets the flag.
+completed scrub, so it is never below the bumps of any one index in that time. When the last ARM
+or RETIRE was started, the count plus the bumps registered and not yet applied was at most 5.
+After that an index can be bumped twice more at most, once for the arming in place or by the
+operation itself (a replaced arming or a retire) and once by a store hit on a new arming,
+because a store hit disarms its page and nothing arms it again. An ARM replaces only an arming
+that no store hit has cleared, so the two never both bump one arming. An index therefore takes
+at most 7 bumps before the next scrub completes, and a scrub that starts after an entry went
+stale clears it before its page's generation comes round again. The same bound covers sequential
+fetches through the scrub-done flag. The flag is set when a scrub completes and cleared when the
+next lookup passes cycle 3, and sequential fetches miss while it is set. Decode continues only
+its latest lookup's translation, so a sequential fetch with a generation 8 bumps old always
+meets the flag.
+
+The fill unit starts an ARM or RETIRE at least two cycles after the bump of the one before has
+been applied, so a bump that is registered when the hold is tested can only come from a store
+hit on the arming in place, which the argument above already allows for. The hold counts it all
+the same, so that it is the hold that the pipeline model checks.
+
+The bound covers the entries of the array, which the scrub reads, but not a tag word that a
+lookup read before the scrub's last write-back and still carries. No scrub step runs while the
+fetch queue holds the pipeline, yet bumps go on, so a stale word held in cycle 3 across a
+completion could see its generation come round. The completion therefore sets a flag that marks
+the word in cycle 3 after that edge, whether it moved in from cycle 2 or was held there, and the
+lookup misses. The flag is a register in the cycle 3 hit qualification and stays off the
+generation select and compare. A lookup held in cycle 2 needs no flag, because a held stage
+reads its set again in every cycle. This rule, the count of registered bumps in the hold and the
+ARM's test of the arming in place were found by the protocol models.
 
 These thresholds are checked by the protocol models, the message model and the pipeline
 model that ``make model`` runs. The values they prove, and what the models leave out, are in

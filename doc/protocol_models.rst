@@ -34,7 +34,7 @@ that the block keeps translations right when they do.
 * It reuses bundles only after their page was retired or bumped, which it knows from a
   report it took, a RETIRE it sent, or an ARM of the other page of that index.
 * It drops a translation not yet sent to install when it arms or retires that page index or
-  takes its report. The firmware rules need this rule as well (counterexample 5).
+  takes its report. The firmware rules include this rule (counterexample 5).
 * Decode continues only its latest lookup's translation.
 
 
@@ -257,32 +257,50 @@ firmware must follow them, and each counterexample becomes a testbench test.
    arming, retiring and storing until seven more bumps have passed. When the hold ends the
    lookup compares its old word with a generation that has come round, and hits. Rule: a
    completed scrub drops the tag words held in cycles 2 and 3, so those lookups miss.
+   The RTL had this fault. No scrub step runs during a hold, but a scrub write-back in the
+   cycle in which a lookup leaves cycle 2 can complete the scrub, and cycle 3 then kept the
+   old word through the hold. The lookup now marks the word that enters or stays in cycle 3
+   on the completing edge, and that lookup misses (*grimma_tc design*, section Scrub and bump
+   count, and *grimma_tc ports and registers*, section Scrub). A word held in cycle 2 is read
+   again in every held cycle and needs no mark.
 2. **The hold misses a registered bump** (GENERATIONS). The count is 5 and a stale entry is
    five bumps old. A store hit on page 1's arming is compared in the cycle in which an ARM of
    page 0 writes, so page 0 is armed and the store's bump is registered. In the next cycle the
    count still shows 5, and an ARM of page 1 starts and replaces page 0's arming. The store's
    bump, the replacement bump and a store hit on page 1's new arming make the entry eight
    bumps old, and it hits again. Rule: arms and retires wait while the count plus the bumps
-   registered and not yet applied is 6 or more.
+   registered and not yet applied is 6 or more. The RTL did not have this fault. The fill unit
+   starts an ARM or RETIRE at least two cycles after the bump of the one before has been
+   applied, so a bump registered at that time can only be a store hit on the arming in place,
+   and the new ARM finds the index disarmed. The hold now counts registered bumps all the
+   same, so that the RTL keeps the rule that the model checks.
 3. **An ARM is done before its bump** (BUNDLES). An ARM of page 0 replaces page 1's arming in
    cycle t, while a lookup of page 0's translation passes cycle 3 and hits. If the ARM is done
    in t, the fill unit takes firmware's next line, which reuses that translation's bundles as
    a replacing ARM allows, and writes it in t+1. The bump only lands at the end of t+2, so no
    fence is due, and the lookup reads the new line. Rule: an ARM that replaces an arming,
-   like a RETIRE, is done only when its bump has been applied.
+   like a RETIRE, is done only when its bump has been applied. The RTL did not have this
+   fault. The protection bank registers the done pulse and the bump on the same edge, the bump
+   is applied at the end of that cycle, and the fill unit owes a fence before it can take the
+   next line. The rule is now in the completion rules of *grimma_tc ports and registers*.
 4. **An ARM replaces an arming that a store has just cleared** (GENERATIONS). The count is 5
    and a stale entry is five bumps old. An ARM of page 1 writes in the cycle in which a store
    hit on page 0's arming is compared. The store clears the armed flag, and the ARM, which saw
    it set, bumps as well, so the entry is seven bumps old. A store hit on page 1's new arming
    makes eight, and the entry hits again. Rule: an ARM replaces only an arming still in place
-   after a store's clear in the same cycle.
+   after a store's clear in the same cycle. The RTL did not have this fault. A bank serves a
+   store or an ARM in a cycle, never both, and the ARM decides on the replacement in its
+   compare cycle from the armed flag, which an earlier store hit has already cleared. The
+   rule is now in the ARM description and the ordering table of *grimma_tc ports and
+   registers*.
 5. **Firmware installs a translation read eight bumps earlier** (GENERATIONS). Firmware reads
    page 0's generation and holds the translation while it arms pages 0 and 1 in turn and
    stores hit each arming, across two completed scrubs. After eight bumps page 0 is armed
    again at the generation firmware read, the INSTALL passes its check, and the entry holds
    old code. Rule: firmware drops a translation not yet sent to install when it arms or
    retires its page index or takes its report, so at most one bump falls between its read
-   and its INSTALL.
+   and its INSTALL. This fault is in firmware, not in the RTL, and the rule is now firmware
+   rule 8 of *grimma_tc ports and registers*.
 6. **An ARM or RETIRE that ignores waiting stores** (STORE_LOOP). Both ports hold stores for
    the bank. An ARM takes the bank, the older store goes in the next cycle, and a second ARM
    takes the cycle after, so the other store waits three cycles and its bump is a cycle late.

@@ -337,8 +337,23 @@ module tc_lookup (
 
   assign way_page = s2_page_decoded;
 
+  // A completed scrub drops the lookup tag word that enters or stays in cycle 3 on the same edge,
+  // and the lookup misses. The word was read before the scrub's last write-back, and a long hold
+  // could bring its page's generation round to it again.
+  logic s2_dropped;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      s2_dropped <= 1'b0;
+    end else if (scrub_complete) begin
+      s2_dropped <= 1'b1;
+    end else if (!hold) begin
+      s2_dropped <= 1'b0;
+    end
+  end
+
   always_comb begin
-    qualify = ((s2_kind == KIND_LOOKUP) && lookup_enable)
+    qualify = ((s2_kind == KIND_LOOKUP) && lookup_enable && !s2_dropped)
            || ((s2_kind == KIND_SEQ) && lookup_enable && !scrub_done_flag)
            || (s2_kind == KIND_CHECK);
     for (int w = 0; w < 4; w++) begin

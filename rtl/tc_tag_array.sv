@@ -167,7 +167,8 @@ module tc_tag_array (
     end
   end
 
-  assign hold_arms = (bump_count >= 3'd6);
+  // Arms and retires also count the bumps registered and not yet applied
+  assign hold_arms = (saturate_add(bump_count, bumps) >= 3'd6);
 
   // Way macros. Clears and scrub write-backs write the word with only the valid bit low.
   logic        clear_write;

@@ -936,6 +936,10 @@ module grimma_tc_tb;
           end
         end
         if (earlier_can_miss) miss_ok = 1;
+        // a scrub that completes while the lookup holds its tag word in cycle 2 or 3 drops it
+        foreach (scrub_windows[i]) begin
+          if (scrub_windows[i].lo <= c3_hi && scrub_windows[i].hi >= flight.accept + 2) miss_ok = 1;
+        end
       end else begin
         longint low;
         longint high;
@@ -2451,17 +2455,19 @@ module grimma_tc_tb;
       wait_cycles(30);
       if (how == 0) begin
         retire(index);
-      end else begin
+      end else if (how == 1) begin
         line = armed_line(t);
         store_queue0.push_back(line);
         wait_cycles(8);
+      end else begin
+        arm(t.page_number ^ 28'h0100_0000, 64'hffff_ffff_ffff_ffff);
       end
       write_code(int'(t.pointer), 4);
       wait_cycles(60);
       bundle_ready_percent = 100;
       wait_fetch_drain();
       wait_fill_empty();
-      stop_watch(how == 0 ? "line after a retire" : "line after a store bump", 1);
+      stop_watch(how == 0 ? "line after a retire" : how == 1 ? "line after a store bump" : "line after a replacing arm", 1);
       if (scrub_running) wait_scrub_idle();
       arm(t.page_number, firmware_mask[index]);
       fill_sync();
@@ -2469,6 +2475,57 @@ module grimma_tc_tb;
       fill_sync();
       fetch_queue.push_back(lookup_of(t));
       for (int k = 0; k < 8; k++) fetch_queue.push_back(seq_of(t, k));
+      wait_fetch_drain();
+    endtask
+
+    // A replacing ARM and at once a line over the translation's bundles, with its sequential fetches
+    // and lookups streaming. The line is taken only after the ARM's completion, and the scoreboard
+    // then wants the bump seen by every request whose cycle 3 is at or after it.
+    task replace_under_stream(translation_t t);
+      int index;
+      logic [2:0] old_gen;
+      logic [31:0] value;
+      bit ok;
+      longint arm_done;
+      longint line_accept;
+      bit arm_seen;
+      index = index_of(t.page_number);
+      if (scrub_running) wait_scrub_idle();
+      fetch_queue.push_back(lookup_of(t));
+      wait_fetch_drain();
+      old_gen = current_gen(index);
+      start_watch(t, 1);
+      for (int k = 0; k < 60; k++) begin
+        if (k % 6 == 0) fetch_queue.push_back(lookup_of(t));
+        fetch_queue.push_back(seq_request({t.pointer, 2'b00}, 9'(index), old_gen));
+      end
+      wait_cycles(12);
+      arm(t.page_number ^ 28'h0100_0000, 64'hffff_ffff_ffff_ffff);
+      push_line(int'(t.pointer) / 2, random256());
+      arm_done = -1;
+      line_accept = -1;
+      arm_seen = 0;
+      for (int k = 0; k < 200 && line_accept < 0; k++) begin
+        @(core_tick);
+        if (fill_inst_valid && fill_inst_ready) arm_seen = 1;
+        else if (arm_seen && arm_done < 0 && (fill_inst_ready || fill_line_ready)) arm_done = cycle;
+        if (fill_line_valid && fill_line_ready) line_accept = cycle;
+      end
+      if (arm_done < 0 || line_accept < arm_done)
+        fail($sformatf("replacing arm: line taken in cycle %0d, arm complete in cycle %0d", line_accept, arm_done));
+      wait_fetch_drain();
+      stop_watch("line after a replacing arm, streaming", 0);
+      apb_write(REG_PAGE_SEL, 32'(index));
+      apb_read(REG_PAGE_STATUS, value, ok);
+      if (ok && value[2:0] != old_gen + 3'd1)
+        fail($sformatf("replacing arm of page %0d: GEN %0d, expected %0d", index, value[2:0], old_gen + 3'd1));
+      fill_sync();
+      if (scrub_running) wait_scrub_idle();
+      arm(t.page_number, firmware_mask[index]);
+      fill_sync();
+      install(t);
+      fill_sync();
+      fetch_queue.push_back(lookup_of(t));
       wait_fetch_drain();
     endtask
 
@@ -2583,6 +2640,8 @@ module grimma_tc_tb;
       // a line waits for the fence after a retire and after a store bump
       fence_under_stall(translations[2], 0);
       fence_under_stall(translations[3], 1);
+      fence_under_stall(translations[4], 2);
+      replace_under_stream(translations[5]);
       lookup_all(1);
 
       // installs into every way for pages of every group
@@ -3139,7 +3198,77 @@ module grimma_tc_tb;
         check_page_status(index);
       end
 
+      // a store hit that clears an arming against an ARM that replaces it, at offsets around the ARM
+      store_against_replacing_arm();
       finish_checks();
+    endtask
+
+    // Store to the armed page of an index, accepted d cycles after an ARM of another page with that
+    // index (d < 0: before it). Whichever goes first, the index is bumped once and ends armed with
+    // the new page, which the next round's store shows by hitting.
+    task store_against_replacing_arm();
+      logic [27:0] pages[2];
+      int index;
+      int current;
+      pages[0] = random_page(0);
+      pages[0][8:1] = 8'he8;
+      pages[1] = pages[0] ^ 28'h0200_0000;
+      index = index_of(pages[0]);
+      if (scrub_running) wait_scrub_idle();
+      arm(pages[0], 64'hffff_ffff_ffff_ffff);
+      fill_sync();
+      current = 0;
+      allow_ambiguous_store = 1;
+      for (int d = -3; d <= 6; d++) begin
+        logic [2:0] old_gen;
+        logic [31:0] value;
+        bit ok;
+        bit store_done;
+        bit arm_done;
+        wait_cycles(12);
+        if (scrub_running) begin
+          wait_scrub_idle();
+          wait_cycles(4);
+        end
+        old_gen = current_gen(index);
+        store_done = 0;
+        arm_done = 0;
+        for (int k = -4; k <= 8 && !(store_done && arm_done); k++) begin
+          if (k == d && !store_done) begin
+            store_queue0.push_back(store_line(pages[current], d + 4));
+            store_done = 1;
+          end
+          if (k == 0 && !arm_done) begin
+            arm(pages[1 - current], 64'hffff_ffff_ffff_ffff);
+            arm_done = 1;
+          end
+          @(core_tick);
+        end
+        fill_sync();
+        while (store_queue0.size() > 0 || store_presenting[0]) @(core_tick);
+        wait_cycles(12);
+        apb_write(REG_PAGE_SEL, 32'(index));
+        apb_read(REG_PAGE_STATUS, value, ok);
+        if (ok && value[2:0] != old_gen + 3'd1)
+          fail($sformatf("store at offset %0d against a replacing arm of page %0d: GEN %0d, expected %0d (one bump)",
+                         d, index, value[2:0], old_gen + 3'd1));
+        if (ok && !value[3])
+          fail($sformatf("store at offset %0d against a replacing arm of page %0d: the new page is not armed", d, index));
+        $display("store at offset %0d against a replacing arm: GEN %0d -> %0d, ARMED %0d, PENDING %0d", d, old_gen,
+                 value[2:0], value[3], value[4]);
+        // the ARM's own bump stands for whichever went first
+        for (int i = 0; i < bumps.size(); i++) begin
+          if (bumps[i].page == index && bumps[i].maybe) begin
+            bumps.delete(i);
+            i--;
+          end
+        end
+        wait_reports_idle();
+        current = 1 - current;
+      end
+      allow_ambiguous_store = 0;
+      settle_reports();
+      check_page_status(index);
     endtask
 
     // A store raced an arm of its page: PAGE_STATUS tells whether it hit
@@ -3822,6 +3951,212 @@ module grimma_tc_tb;
       if (status[5]) fail("STATUS.SCRUB_DONE_FLAG still set after a lookup");
     endtask
 
+    // STATUS until no scrub runs and the bump count is 0, with the model following
+    task scrub_to_zero();
+      logic [31:0] status;
+      for (int tries = 0; tries < 20; tries++) begin
+        read_status(status);
+        if (status[1]) begin
+          if (!scrub_running) begin
+            scrub_window_t window;
+            scrub_running = 1;
+            scrub_bumps_during = 0;
+            window.lo = cycle - 4000;
+            window.hi = NEVER;
+            scrub_windows.push_back(window);
+          end
+          wait_scrub_idle();
+        end else if (status[4:2] != 0) begin
+          apb_write(REG_CMD, 32'h1);
+          wait_scrub_idle();
+        end else begin
+          scrub_seen_idle();
+          scrub_count = 0;
+          scrub_count_known = 1;
+          return;
+        end
+      end
+      fail("bump count did not return to 0");
+    endtask
+
+    // Lookups of a stale entry held in the stalled pipeline while its page is bumped as far as the
+    // hold at 6 allows. A scrub cannot complete while the pipeline holds, so the page reaches seven
+    // bumps there and the eighth after the lookups have left; every one of them must miss.
+    task held_lookup_wrap();
+      translation_t z;
+      translation_t list[$];
+      logic [27:0] other;
+      logic [2:0] entry_gen;
+      logic [31:0] status;
+      logic [31:0] value;
+      bit ok;
+      int index;
+      z = new_translation(random_page(0), 1232);
+      index = index_of(z.page_number);
+      other = z.page_number ^ 28'h0100_0000;
+      scrub_to_zero();
+      list.push_back(z);
+      setup_translations(list);
+      fetch_queue.push_back(lookup_of(z));
+      wait_fetch_drain();
+      entry_gen = current_gen(index);
+      retire_synced(index);
+      expect_bump_count(1, "after the entry went stale");
+
+      start_watch(z, 0);
+      bundle_ready_percent = 0;
+      for (int k = 0; k < 20; k++) fetch_queue.push_back(lookup_of(z));
+      wait_cycles(40);
+      if (fetch_ready) fail("held lookups: fetch_ready high with the fetch queue full");
+
+      // arm and store hit from count 1 to 5, then a replacing arm and a hit on it
+      for (int k = 0; k < 4; k++) begin
+        arm(z.page_number, 64'hffff_ffff_ffff_ffff);
+        fill_sync();
+        store_queue0.push_back(armed_line(z));
+        wait_cycles(12);
+      end
+      arm(z.page_number, 64'hffff_ffff_ffff_ffff);
+      fill_sync();
+      arm(other, 64'hffff_ffff_ffff_ffff);
+      fill_sync();
+      store_queue0.push_back(store_line(other, 3));
+      wait_cycles(12);
+
+      // the next arm waits for a scrub, which waits for the pipeline
+      arm(z.page_number, 64'hffff_ffff_ffff_ffff);
+      wait_fill_empty();
+      for (int k = 0; k < 60; k++) begin
+        @(core_tick);
+        if (fill_inst_ready || fill_line_ready) fail("held lookups: an arm went ahead at a bump count of 7");
+      end
+      read_status(status);
+      if (!status[1] || status[4:2] != 7) fail($sformatf("held lookups: STATUS %h, expected a scrub and count 7", status));
+      apb_write(REG_PAGE_SEL, 32'(index));
+      apb_read(REG_PAGE_STATUS, value, ok);
+      if (ok && (value[2:0] != entry_gen + 3'd7 || value[3]))
+        fail($sformatf("held lookups: PAGE_STATUS %h, expected GEN %0d and not armed", value, entry_gen + 3'd7));
+      if (flights.size() < 13) fail($sformatf("held lookups: only %0d requests still in flight", flights.size()));
+      $display("held lookups: %0d in flight at seven bumps, bump count %0d", flights.size(), status[4:2]);
+      bundle_ready_percent = 100;
+      wait_fetch_drain();
+      if (watch_hits != 0) fail($sformatf("held lookups: %0d lookups of a stale entry hit", watch_hits));
+      stop_watch("held lookups", 0);
+
+      // the eighth bump brings the page back to the entry's generation
+      wait_scrub_idle();
+      fill_sync();
+      if (scrub_running) wait_scrub_idle();
+      retire_synced(index);
+      check_page_status(index);
+      if (current_gen(index) != entry_gen) fail("held lookups: bench error, page not back at the entry's generation");
+      start_watch(z, 0);
+      fetch_queue.push_back(lookup_of(z));
+      wait_fetch_drain();
+      if (watch_hits != 0) fail("held lookups: the entry hit after its page's generation came round");
+      stop_watch("lookup after eight bumps", 0);
+    endtask
+
+    // Bump count 5 with a scrub stretched by traffic. An ARM re-arms page b, then at once an ARM
+    // replaces b's arming; a store hit on page a is accepted delay cycles after the first ARM.
+    // When the store's bump is applied or registered before the second ARM can start (its transfer
+    // at least 4 cycles after the store's), the ARM waits for the scrub.
+    task registered_bump_hold(translation_t y, int delay);
+      logic [27:0] page_a;
+      logic [27:0] page_b;
+      logic [27:0] page_c;
+      translation_t entry;
+      translation_t list[$];
+      logic [31:0] status;
+      logic [31:0] value;
+      logic [2:0] gen_b;
+      bit ok;
+      int index_b;
+      int dummy;
+      longint first_arm;
+      longint store_accept;
+      longint second_arm;
+      bit went_ahead;
+      page_a = random_page(0);
+      page_b = random_page(1);
+      page_c = page_b ^ 28'h0100_0000;
+      index_b = index_of(page_b);
+      dummy = index_of(random_page(1));
+      scrub_to_zero();
+      arm(page_a, 64'hffff_ffff_ffff_ffff);
+      fill_sync();
+      entry = new_translation(page_b, 1240);
+      list.push_back(entry);
+      setup_translations(list);
+      fetch_queue.push_back(lookup_of(entry));
+      wait_fetch_drain();
+      gen_b = current_gen(index_b);
+
+      scrub_count_known = 0;
+      traffic_on = 1;
+      fork
+        loop_traffic(y, 1);
+      join_none
+      for (int k = 0; k < 5; k++) retire_synced(dummy);
+      read_status(status);
+      if (!status[1] || status[4:2] != 5) fail($sformatf("STATUS %h before the arms, expected a scrub and count 5", status));
+
+      arm(page_b, firmware_mask[index_b]);
+      arm(page_c, 64'hffff_ffff_ffff_ffff);
+      first_arm = -1;
+      store_accept = -1;
+      second_arm = -1;
+      went_ahead = 0;
+      for (int k = 0; k < 400 && second_arm < 0; k++) begin
+        @(core_tick);
+        if (fill_inst_valid && fill_inst_ready) begin
+          if (first_arm < 0) first_arm = cycle;
+          else second_arm = cycle;
+        end
+        if (first_arm >= 0 && cycle == first_arm + delay) store_queue0.push_back(armed_line_of(page_a));
+        if (store0_valid && store0_ready && store_accept < 0 && first_arm >= 0) store_accept = cycle;
+      end
+      for (int k = 0; k < 60; k++) begin
+        @(core_tick);
+        if (store0_valid && store0_ready && store_accept < 0) store_accept = cycle;
+        if (fill_inst_ready || fill_line_ready) went_ahead = 1;
+      end
+      read_status(status);
+      apb_write(REG_PAGE_SEL, 32'(index_b));
+      apb_read(REG_PAGE_STATUS, value, ok);
+      $display("registered bump: arms taken in cycles %0d and %0d, store in %0d, second arm went ahead %0d, STATUS %h, PAGE_STATUS %h",
+               first_arm, second_arm, store_accept, went_ahead, status, value);
+      if (first_arm < 0 || second_arm < 0 || store_accept < 0) fail("registered bump: an arm or the store was not taken");
+      if (second_arm - store_accept >= 4) begin
+        if (went_ahead) fail($sformatf("registered bump: the replacing arm of cycle %0d went ahead after the store hit of cycle %0d at count 5",
+                                       second_arm, store_accept));
+        if (ok && value[2:0] != gen_b) fail($sformatf("registered bump: GEN of page %0d is %0d while the replacing arm waits, expected %0d",
+                                                       index_b, value[2:0], gen_b));
+        if (!status[1] || status[4:2] != 6) fail($sformatf("registered bump: STATUS %h while the arm waits, expected a scrub and count 6", status));
+      end
+
+      // the arm goes ahead after the scrub, and a store hit on the new arming
+      traffic_on = 0;
+      wait_cycles(2);
+      wait_fetch_drain();
+      while (fill_pending || fill_queue.size() > 0 || inst_presenting) begin
+        read_status(status);
+        if (!status[1] && scrub_running) scrub_seen_idle();
+      end
+      wait_cycles(20);
+      store_queue1.push_back(store_line(page_c, 7));
+      wait_cycles(20);
+      wait_reports_idle();
+      fetch_queue.push_back(lookup_of(entry));
+      wait_fetch_drain();
+      check_page_status(index_b);
+      scrub_to_zero();
+    endtask
+
+    function logic [33:0] armed_line_of(logic [27:0] page_number);
+      return store_line(page_number, 11);
+    endfunction
+
     task test_wrap();
       translation_t x;
       translation_t y;
@@ -3845,6 +4180,9 @@ module grimma_tc_tb;
       lookup_all(1);
       scrub_done_flag(y);
       wrap_with_command(x);
+      held_lookup_wrap();
+      registered_bump_hold(y, 1);
+      registered_bump_hold(y, 5);
       finish_checks();
     endtask
 
