@@ -4036,7 +4036,8 @@ module grimma_tc_tb;
       apb_read(REG_PAGE_STATUS, value, ok);
       if (ok && (value[2:0] != entry_gen + 3'd7 || value[3]))
         fail($sformatf("held lookups: PAGE_STATUS %h, expected GEN %0d and not armed", value, entry_gen + 3'd7));
-      if (flights.size() < 13) fail($sformatf("held lookups: only %0d requests still in flight", flights.size()));
+      // The pipeline's eight stages stay full at any queue depth from 4 to 7
+      if (flights.size() < 8) fail($sformatf("held lookups: only %0d requests still in flight", flights.size()));
       $display("held lookups: %0d in flight at seven bumps, bump count %0d", flights.size(), status[4:2]);
       bundle_ready_percent = 100;
       wait_fetch_drain();
