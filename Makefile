@@ -105,3 +105,102 @@ check-scan: $(if $(filter $(BUILD)/3_scan.v,$(SCAN_NETLIST)),scan)
 TARGETS_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/3_scan.odb)
 check-targets: $(if $(filter $(BUILD)/3_scan.odb,$(TARGETS_DB)),scan)
 	$(OPENROAD) -python -no_splash -exit scripts/check_targets.py $(TARGETS_DB)
+
+# Clock trees, routing, the final views, hand-off and sign-off
+.PHONY: cts grt route final handoff signoff
+THREADS := 8
+
+$(STAMPS)/cts: $(BUILD)/3_scan.odb flow/setup.tcl flow/report.tcl flow/clock.tcl $(SDC) FORCE
+	$(stamp)
+
+$(STAMPS)/grt: $(BUILD)/4_cts.odb flow/setup.tcl flow/report.tcl flow/global_route.tcl $(SDC) FORCE
+	$(stamp)
+
+$(STAMPS)/route: $(BUILD)/5_1_grt.odb flow/setup.tcl flow/report.tcl flow/route.tcl $(SDC) FORCE
+	$(stamp)
+
+$(STAMPS)/final: $(BUILD)/5_route.odb flow/setup.tcl flow/finish.tcl FORCE
+	$(stamp)
+
+# Clock trees and timing repair at both corners
+cts: $(BUILD)/4_cts.odb
+$(BUILD)/4_cts.odb: $(STAMPS)/cts
+	$(TIME) -o $(BUILD)/4_cts.time $(OPENROAD_RUN) flow/clock.tcl > $(BUILD)/4_cts.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/4_cts.log; exit 1; }
+	@cat $(BUILD)/4_cts.txt $(BUILD)/4_cts.time
+
+# Global routing and repair on its parasitics
+grt: $(BUILD)/5_1_grt.odb
+$(BUILD)/5_1_grt.odb: $(STAMPS)/grt
+	$(TIME) -o $(BUILD)/5_1_grt.time $(OPENROAD_RUN) flow/global_route.tcl > $(BUILD)/5_1_grt.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/5_1_grt.log; exit 1; }
+	@cat $(BUILD)/5_1_grt.txt $(BUILD)/5_1_grt.time
+
+# Detailed routing and fill
+route: $(BUILD)/5_route.odb
+$(BUILD)/5_route.odb: $(STAMPS)/route
+	$(TIME) -o $(BUILD)/5_route.time $(OPENROAD_RUN) flow/route.tcl > $(BUILD)/5_route.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/5_route.log; exit 1; }
+	@cat $(BUILD)/5_route.txt $(BUILD)/5_route.time
+
+# Final database, DEF, netlist and picture
+$(BUILD)/6_final.odb: $(STAMPS)/final
+	QT_QPA_PLATFORM=offscreen $(TIME) -o $(BUILD)/6_final.time $(OPENROAD_RUN) flow/finish.tcl > $(BUILD)/6_final.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/6_final.log; exit 1; }
+
+# GDS, with the kit's cells as instances. KLayout reads the LEFs named in
+# the technology file relative to the DEF's folder, and a DEF read with
+# other paths loses its vias with only a warning, so the file is made for
+# the build folder. The fakeram macros have no layout and stay empty.
+KLAYOUT ?= klayout
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeram7_256x34.lef
+CELL_GDS = $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(BUILD)/klayout.lyt: $(PLATFORM_DIR)/KLayout/asap7.lyt
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(LAYOUT_LEFS) --reference-dir $(BUILD)
+
+final: $(BUILD)/6_final.gds
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD)/6_final.def \
+		-rd in_files="$(CELL_GDS)" -rd seal_file="" -rd out_file=$(BUILD)/6_final.tmp.gds \
+		-rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(BUILD)/6_final_gds.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/6_final_gds.log; exit 1; }
+	@if grep -qi '^warning.*via' $(BUILD)/6_final_gds.log; then grep -i '^warning.*via' $(BUILD)/6_final_gds.log | head; exit 1; fi
+	@mv $(BUILD)/6_final.tmp.gds $@
+	@ls -l $@
+
+# Hand-off views of the final design. The SPEF is sign-off's own extraction,
+# so this follows a sign-off run. The timing models are written one corner a
+# session, from constraints without set_driving_cell.
+HANDOFF = $(BUILD)/handoff
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+handoff: $(BUILD)/6_final.gds
+	@mkdir -p $(HANDOFF)/model_constraints
+	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.def $(HANDOFF)/
+	cp $(SDC) $(HANDOFF)/
+	grep -v '^set_driving_cell' constraints/common.sdc > $(HANDOFF)/model_constraints/common.sdc
+	cp constraints/func.sdc $(HANDOFF)/model_constraints/
+	for corner in ss ff; do \
+		spef=$(SIGNOFF_OUT)/parasitics/$$(echo $$corner | tr a-z A-Z).spef; \
+		[ -f "$$spef" ] || { echo "no $$spef: run make signoff first"; exit 1; }; \
+		cp $$spef $(HANDOFF)/$(DESIGN)_$$corner.spef; \
+		HANDOFF_CORNER=$$corner HANDOFF_SPEF=$$spef $(OPENROAD_RUN) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
+			|| { tail -n 20 $(HANDOFF)/$$corner.log; exit 1; }; \
+	done
+	@ls -l $(HANDOFF)
+
+# Sign-off of the whole flow, then the project's own checks. Every check
+# runs even when an earlier one fails, and the target fails if any did.
+signoff: final
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(BUILD)/3_place.odb || status=1; \
+	$(OPENROAD) -python -no_splash -exit scripts/check_targets.py $(BUILD)/6_final.odb || status=1; \
+	python3 scripts/check_scan.py $(BUILD)/6_final.v || status=1; \
+	python3 scripts/check_xprop.py $(BUILD)/6_final.v || status=1; \
+	exit $$status

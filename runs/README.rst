@@ -11,6 +11,13 @@ of them in place-04 and place-05); area is their area, and the utilization
 counts cells, taps and macros over the core. Figures rest on the
 typical-only fakeram views and are estimates.
 
+From the clock tree on, the hold column is the worst hold slack at the fast
+corner (FF) and overflow is the stage's own global route. The WNS, TNS and
+hold of a routed run are sign-off's, on extracted parasitics, and its DRC
+column counts the router's markers and the deck's together. For route-01 the
+figures are global routing's estimates, since that run lost its database in
+the filler step.
+
 ========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
 run       synthesis       stage reached        WNS (ps)  TNS  hold    overflow  DRC  cells    area
 ========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
@@ -19,6 +26,9 @@ place-02  41,530 cells    detailed placement   +32.3     0    +17.3   --        
 place-03  42,183 cells    detailed placement   +74.5     0    +19.3   0         --   41,037   6,158 um2
 place-04  42,183 cells    detailed placement   +13.3     0    +17.1   --        --   41,090   6,161 um2
 place-05  42,183 cells    detailed placement   +42.8     0    +17.1   0         --   41,090   6,161 um2
+cts-01    42,183 cells    clock tree           +32.1     0    +11.9   --        --   45,438   6,722 um2
+route-01  42,183 cells    detailed route       +34.0     0    +6.2    0         0    45,821   6,761 um2
+route-02  42,183 cells    routed, streamed     +55.7     0    +2.6    0         0    45,821   6,761 um2
 ========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
 
 Records:
@@ -30,3 +40,9 @@ Records:
   congestion estimate.
 - place-04-outline.rst: the outline from the landed RTL, the setup margin of
   place-05, and the shift-mode port budgets that sign-off asks for.
+- cts-01-hold-and-macro-clocks.rst: the macros' clock buffers, the reset
+  bypass kept out of repair, and hold repair with the HB delay cells.
+- route-01-fill.rst: the fillers of both threshold flavours, and routing
+  split into global and detailed stages.
+- route-02-signoff.rst: the first routed and streamed block and its whole
+  sign-off run.

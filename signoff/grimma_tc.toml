@@ -88,19 +88,13 @@ modes = ["func"]
 reason = "each reset enters through the two-flop synchronizer of its own clock"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n", "presetn"]
-modes = ["shift"]
-reason = "test_mode takes the raw resets past their synchronizers, so that the tester drives them directly while the clocks are stopped"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_apb.request_reg", "u_apb.acknowledge_reg", "u_core_reset.second_stage_reg"]
 reason = "the four-phase request and acknowledge of APB accesses, and the core's synchronized reset brought to pclk, each on a two-flop synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.held_code", "u_apb.held_write", "u_apb.held_data", "u_apb.response_data", "u_apb.response_error"]
+from = ["u_apb.held_code[*]_reg", "u_apb.held_write_reg", "u_apb.held_data[*]_reg", "u_apb.response_data[*]_reg", "u_apb.response_error_reg"]
 reason = "held by the four-phase handshake: the address, write flag and data are stable while the request is high, and the read data and error while the acknowledge is high"
 
 
@@ -137,3 +131,31 @@ name = ["apb_*"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# Scan ports
+# The integration notes give scan data 40% of the shift period outside the
+# block. The constraints keep 40% of each chain's clock period in the
+# functional mode too, which is 0.5 ns on the clk chains and 4 ns on the
+# pclk chain, so that the ports stay timed.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Inputs that no register reads
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[9]", "apb_pwdata[10]", "apb_pwdata[11]", "apb_pwdata[12]", "apb_pwdata[13]", "apb_pwdata[14]", "apb_pwdata[15]", "apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no APB register takes more than nine bits of write data (PAGE_SEL), and a write to a counter clears it whatever the data"
+
+[[allow]]
+what = "unread_input"
+names = ["fill_inst_data[92]", "fill_inst_data[93]", "fill_inst_data[94]", "fill_inst_data[95]"]
+reason = "the widest firmware operation, ARM, ends at bit 91, and the unused bits of every layout are ignored"

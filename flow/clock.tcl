@@ -1,0 +1,185 @@
+# Clock trees of grimma_tc, then timing repair at both corners
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/report.tcl
+set_thread_count $threads
+set start [clock seconds]
+
+read_db $build_dir/3_scan.odb
+set block [ord::get_db_block]
+read_timing_views {ss ff}
+read_sdc $func_sdc
+set_wire_parasitics
+
+# The platform estimates clock wires at 51 ohm/um, while the tree is routed
+# on M4 and above; M5's values come much nearer.
+set_wire_rc -clock -layer M5
+
+# The tree is LVT
+set_dont_use [get_lib_cells $dont_use_cells]
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+
+# Scan port buffers
+# The chains are stitched after placement buffered the ports, so each scan
+# input and output gets a port buffer of its own here. A chain ends on a flop
+# output that may also drive logic.
+set db [ord::get_db]
+foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_(in|out)\[([0-9]+)\]$} [$bterm getName] -> direction chain]} {
+        continue
+    }
+    set chain_net [$bterm getNet]
+    $bterm disconnect
+    $chain_net rename [expr {$direction eq "in" ? "scan_chain_start" : "scan_chain_end"}]_$chain
+    set port_net [odb::dbNet_create $block [$bterm getName]]
+    $bterm connect $port_net
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_L] scan_${direction}_buffer_$chain]
+    if {$direction eq "in"} {
+        [$buffer findITerm A] connect $port_net
+        [$buffer findITerm Y] connect $chain_net
+    } else {
+        [$buffer findITerm A] connect $chain_net
+        [$buffer findITerm Y] connect $port_net
+    }
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    $buffer setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+    $buffer setPlacementStatus PLACED
+}
+
+# Macro clock pins
+# The tree builder would give the macros a tree of their own, clocked well
+# ahead of the registers. Their pins come off the clock net here and are hung
+# on the register tree once it is built.
+set macro_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend macro_clocks [list $pin [$pin getNet]]
+        $pin disconnect
+    }
+}
+puts "Macro clock pins taken off: [llength $macro_clocks]"
+
+# Trees of clk and pclk
+set clock_buffer BUFx12_ASAP7_75t_L
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+step_done "clock tree"
+
+# Leaf nets below a clock net: nets reached through buffers only that clock
+# at least one flop
+proc tree_leaf_nets {net} {
+    set leaves {}
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set master [[$iterm getInst] getMaster]
+        if {[string match BUF* [$master getName]]} {
+            set output [[[$iterm getInst] findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend leaves {*}[tree_leaf_nets $output]
+            }
+        } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+            incr flops
+        }
+    }
+    if {$flops} {
+        lappend leaves $net
+    }
+    return $leaves
+}
+
+# Each macro gets a buffer of its own beside its clock pin, driven from the
+# net above the leaf nearest the pin, so that it is one stage deep like the
+# flops around it.
+set index 0
+foreach entry $macro_clocks {
+    lassign $entry pin net
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set leaf_buffer NULL
+    set best_distance inf
+    foreach leaf [tree_leaf_nets $net] {
+        set driver [$leaf getFirstOutput]
+        if {$driver eq "NULL"} {
+            continue
+        }
+        lassign [[$driver getInst] getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best_distance $distance
+            set leaf_buffer [$driver getInst]
+        }
+    }
+    if {$leaf_buffer eq "NULL"} {
+        error "no leaf of the clock tree found for [[$pin getInst] getName]"
+    }
+    set parent [[$leaf_buffer findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] clkbuf_macro_$index]
+    set macro_net [odb::dbNet_create $block clknet_macro_$index]
+    $macro_net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $macro_net
+    $pin connect $macro_net
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "Macro %s clocked by %s from %s" [[$pin getInst] getName] [$buffer getName] [$parent getName]]
+    incr index
+}
+detailed_placement
+
+# Port budgets count from the clock arrival at the registers, so the
+# constraints are read again over the built tree.
+set ::clock_tree_built 1
+read_sdc $func_sdc
+estimate_parasitics -placement
+
+# Timing repair, both corners
+# SLVT is let in, but flops, latches and clock gates stay LVT. The scan
+# enable is left free, so that shift paths get hold repair too. test_mode
+# stays at 0, since its reset bypass would put rst_n on the core clock's
+# paths, which only the shift mode's slow clocks see.
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use [get_lib_cells $dont_use_cells]
+set_dont_use [get_lib_cells {*DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}]
+# The platform's bar on fractional drives also takes the HB delay cells, but
+# hold repair needs them: with plain buffers alone it ran out of buffers
+# (RSZ-0060) after 10,000 of them, mostly on scan inputs.
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+unset_case_analysis [get_ports scan_en]
+
+# The scan chains load flop outputs that placement repaired without them
+repair_design
+step_done "electrical repair"
+
+# Setup keeps 30 ps for the kit-update ECO. Hold keeps 15 ps for the
+# difference between these estimates and extracted parasitics.
+set setup_margin_ps 30
+set hold_margin_ps 15
+repair_timing -setup -setup_margin $setup_margin_ps
+step_done "setup repair"
+repair_timing -hold -hold_margin $hold_margin_ps
+step_done "hold repair"
+
+detailed_placement
+check_placement
+global_connect
+read_sdc $func_sdc
+estimate_parasitics -placement
+step_done "detailed placement"
+
+set prefix $build_dir/4_cts
+write_stage_report $prefix
+set clock_report [open $prefix.clock.rpt w]
+foreach corner {ss ff} {
+    puts $clock_report "Corner $corner"
+    puts $clock_report [sta::redirect_string_begin][report_clock_latency -scenes $corner -digits 1][sta::redirect_string_end]
+    puts $clock_report [sta::redirect_string_begin][report_clock_skew -setup -scenes $corner -digits 1][sta::redirect_string_end]
+}
+close $clock_report
+puts [exec cat $prefix.clock.rpt]
+
+write_stage_db $prefix
