@@ -10,9 +10,10 @@ notes give what the processor top needs to place, power, route and connect it.
 Outline and pins
 ----------------
 
-The core is about 159 um wide and 254 um tall (1.6:1 at 52% starting utilization), and the die
-adds about 2 um on each side, so the outline is about 163 um by 258 um. The outline and every
-pin position are fixed at RTL freeze, and the abstract LEF of that release is the one to use.
+The die is 165.024 um wide and 264.060 um tall, fixed at RTL freeze (1.6:1 at 52% starting
+utilization, derived in the specification's section Floorplan). The core lies 2.16 um inside
+it on every side. Pin positions come from the floorplan script, and the abstract LEF of the
+release is the one to use.
 The block's origin is the lower left corner of its die.
 
 =========  =====  ====  ====================================================================

@@ -431,8 +431,21 @@ The starting utilization is the synthesized cell area plus the macro area over t
 With 16,199 um2 of macros and about 4,800 um2 of cells (35,000 cells), 52% needs a core of
 (16,199 + 4,800) / 0.52 = 40,383 um2. A width w and height 1.6 w then give w = sqrt(40,383 /
 1.6) = 158.9 um and a height of 254.2 um, so the core is about 159 um by 254 um. The die adds a
-margin of about 2 um on each side. These sizes are estimates. They are fixed from the cell area
-of the first synthesis and frozen at RTL freeze.
+margin of about 2 um on each side. These were the estimates before any synthesis.
+
+At RTL freeze the synthesized cell area is 5,471.0 um2 at FETCH_QUEUE_DEPTH = 5, so the core
+must be (16,199.4 + 5,471.0) / 0.52 = 41,673.8 um2. With a 2.16 um margin and the die at 1.6:1,
+the width rounds to the 0.432 um site and M5 pitch and the height to the 0.27 um row, which
+fixes the outline:
+
+==========  =====================  ===========
+item        size (um)              area (um2)
+==========  =====================  ===========
+core        160.704 x 259.740      41,741.3
+die         165.024 x 264.060      43,576.2
+==========  =====================  ===========
+
+The starting utilization is then 51.92% and the die's aspect 1.600.
 
 The first floorplan, measured from the core's lower left corner, is the following.
 
@@ -553,36 +566,42 @@ within 4 to 7 to reach it. The estimates per unit are synthesized cells before s
 =====================================  ========  =================
 unit                                   estimate  first synthesis
 =====================================  ========  =================
-``tc_lookup``                          3,500     to be measured
-``tc_generation``                      11,000    to be measured
-``tc_tag_array``                       1,000     to be measured
-``tc_fetch``                           1,200     to be measured
-``tc_bundle_store``                    600       to be measured
-``tc_aligner``                         5,500     to be measured
-``tc_fetch_queue`` at depth 6          3,000     to be measured
-``tc_fill``                            1,500     to be measured
-``tc_protect``, ``tc_protect_bank``    2,500     to be measured
-``tc_page_report``                     2,000     to be measured
-``tc_apb``, ``tc_counters``            3,000     to be measured
-total                                  34,800    to be measured
+``tc_lookup``                          3,500     1,253
+``tc_generation``                      11,000    10,813
+``tc_tag_array``                       1,000     216
+``tc_fetch``                           1,200     153
+``tc_bundle_store``                    600       470
+``tc_aligner``                         5,500     4,740
+``tc_fetch_queue`` at depth 6          3,000     2,905
+``tc_fill``                            1,500     1,144
+``tc_protect``, ``tc_protect_bank``    2,500     5,646
+``tc_page_report``                     2,000     4,514
+``tc_apb``, ``tc_counters``            3,000     1,655
+total                                  34,800    33,509
 =====================================  ========  =================
 
-The generation table is the largest unit, because its five 512-to-1 selects of 3 bits and the
-bump decode are about 11,000 cells. Placement adds hold buffers on about 1,600 macro input
-pins, which need about 50 ps each, plus timing repair and the clock tree, about 12,000 cells in
-all. At depth 6 the placed count is then about 47,000, a little over the 45,000 planned.
+The first-synthesis column counts each unit synthesized alone and mapped to the LVT cells.
+The protection banks and the page report came out larger than estimated, because each of the
+512 armed and pending flags needs its own set, clear and select terms, and each bank keeps
+three 256-to-1 selects of its armed flags (compare, install check and APB status). The lookup
+and the tag array came out smaller, since most of their work is in the macros and the
+generation table. The whole block synthesized flat to 36,731 logic cells and 5,435 buffers at
+depth 6.
 
-One queue entry holds 282 bits (256 of data and 26 of beat fields), about 500 cells with its
-share of the read multiplexer. With P6 the placed count measured at depth 6 and E the cells of
-one entry, the depth is
+The generation table is the largest unit, because its five 512-to-1 selects of 3 bits and the
+bump decode are about 11,000 cells. Placement adds hold buffers on the macro input pins, timing
+repair and the clock tree.
+
+One queue entry is 284 flops (256 of data and 28 of beat fields and state). With P6 the placed count
+measured at depth 6 and E the placed cells of one entry, the depth is
 
    FETCH_QUEUE_DEPTH = 6 - round((P6 - 45,000) / E), limited to 4 to 7.
 
-With the estimates, (47,000 - 45,000) / 500 = 4 would call for depth 2, so the depth stops at 4
-and the placed count at about 46,000. If the measured count stays off 45,000 with the depth at
-its bound, the planned size is corrected here, and no logic is added or cut to reach it. P6 and
-E are to be measured at the first synthesis and the first placement, and the runs record gives
-them.
+Runs at depths 6 and 4 on the same flow measured P6 = 45,821 cells after global routing and
+43,686 at depth 4, so one entry costs E = 1,068 placed cells, more than twice its 438 logic
+cells at synthesis because every entry bit also brings hold buffers and clock-gate fanout. The
+rule gives 6 - round(0.77) = 5, and FETCH_QUEUE_DEPTH is 5 from the RTL freeze on, for about
+44,750 placed cells. The arithmetic and the counts are in the runs record *Sizing*.
 
 
 Verification

@@ -63,17 +63,17 @@ set func_sdc $root_dir/constraints/func.sdc
 set shift_sdc $root_dir/constraints/shift.sdc
 
 # Floorplan
-# The outline is fixed from the first synthesis at 52% starting utilization.
-#   cells 5,640.0 um2 (1_synth_stat.txt) + macros 16,199.4 um2 = 21,839.4 um2
-#   core area 21,839.4 / 0.52 = 41,998.8 um2
+# The outline is fixed from the synthesis at RTL freeze at 52% starting utilization.
+#   cells 5,471.0 um2 (1_synth_stat.txt) + macros 16,199.4 um2 = 21,670.4 um2
+#   core area 21,670.4 / 0.52 = 41,673.8 um2
 #   die = core + 2 x 2.16 um each way, with die height = 1.6 x die width:
-#   (w + 4.32) x 1.6 - 4.32 = h and w x h = 41,998.8 give w = 161.21, h = 260.53
+#   (w + 4.32) x 1.6 - 4.32 = h and w x h = 41,673.8 give w = 160.58, h = 259.52
 #   w rounds to 0.432 um (site and M5 pitch), and h to 0.27 um (row) so that
 #   the die stays at 1.6:
-#   core 161.136 x 260.550 = 41,984.0 um2, 52.02%; die 165.456 x 264.870, aspect 1.6008
+#   core 160.704 x 259.740 = 41,741.3 um2, 51.92%; die 165.024 x 264.060, aspect 1.6001
 set core_margin 2.16
-set core_width 161.136
-set core_height 260.55
+set core_width 160.704
+set core_height 259.74
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 set target_utilization 0.52

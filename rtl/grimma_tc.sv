@@ -4,7 +4,7 @@
 // protection unit checks stores and bumps page generations, and APB reaches the core's
 // registers through a handshake from pclk.
 module grimma_tc #(
-  parameter int FETCH_QUEUE_DEPTH = 6,
+  parameter int FETCH_QUEUE_DEPTH = 5,
   parameter int SCAN_CHAINS = 12
 ) (
   // Clocks, resets and test
