@@ -88,8 +88,8 @@ A row stays *open* until a run that covers it has passed, and its status names t
      - Each 16 um pad is fed as points along the M9 strap under it, with a strap of each
        rail under every pad site, on a pad grid aligned to the block's origin and stated in
        the integration notes. The estimate is then 1.9%.
-     - ``ir`` check of the first full sign-off run, not yet run
-     - open: the first whole sign-off run is in runs/
+     - ``ir`` check of the whole sign-off run
+     - closed: 1.92% on VDD and 1.76% on VSS in the sign-off run of route-03 (commit 8629706)
    * - M1
      - The generation table was budgeted below its contents. Twelve selects of 512 to 1 are
        about 6,100 cells before the bump logic, and the report needs a fifth select.

@@ -29,6 +29,8 @@ place-05  42,183 cells    detailed placement   +42.8     0    +17.1   0         
 cts-01    42,183 cells    clock tree           +32.1     0    +11.9   --        --   45,438   6,722 um2
 route-01  42,183 cells    detailed route       +34.0     0    +6.2    0         0    45,821   6,761 um2
 route-02  42,183 cells    routed, streamed     +55.7     0    +2.6    0         0    45,821   6,761 um2
+depth-4   41,678 cells    global route         +34.6     0    +14.9   0         --   43,686   --
+route-03  40,987 cells    routed, streamed     +21.7     0    -1.1    0         0    44,589   6,546 um2
 ========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
 
 Records:
@@ -46,3 +48,8 @@ Records:
   split into global and detailed stages.
 - route-02-signoff.rst: the first routed and streamed block and its whole
   sign-off run.
+- sizing.rst: the cell counts at depths 6 and 4 (the depth-4 row, a
+  measurement on a copy with the queue at depth 4) that set the queue depth
+  to 5 at the RTL freeze.
+- route-03-freeze.rst: the frozen RTL (depth 5) routed, streamed and signed
+  off, with its remaining misses.
