@@ -31,8 +31,12 @@ Sign-off
 
 ``rtl`` now passes on every register and macro input; it failed only because the pending
 rows that route-02 needed were still listed, and they are removed. ``record`` failed because
-runs/signoff.csv held route-02's figures, and a second run with ``--record`` wrote this run's.
-The other three are real misses of this layout and stand in signoff/pending:
+runs/signoff.csv held route-02's figures. A second whole run on the same layout, with those
+rows removed, the new misses listed and ``--record``, wrote this run's figures and ended::
+
+    SIGNOFF OPEN grimma_tc (not signed off): 25 passed; open: slack, clocks, electrical
+
+The three open checks are real misses of this layout and stand in signoff/pending:
 
 - Hold at FF misses by 1.1 ps on two fetch queue entry bits (1.7 ps in all). Hold repair ends
   at global routing with a 15 ps margin on estimated parasitics.
