@@ -107,7 +107,7 @@ check-targets: $(if $(filter $(BUILD)/3_scan.odb,$(TARGETS_DB)),scan)
 	$(OPENROAD) -python -no_splash -exit scripts/check_targets.py $(TARGETS_DB)
 
 # Clock trees, routing, the final views, hand-off and sign-off
-.PHONY: cts grt route final handoff signoff
+.PHONY: cts grt route eco final handoff signoff
 THREADS := 8
 
 $(STAMPS)/cts: $(BUILD)/3_scan.odb flow/setup.tcl flow/report.tcl flow/clock.tcl $(SDC) FORCE
@@ -119,7 +119,13 @@ $(STAMPS)/grt: $(BUILD)/4_cts.odb flow/setup.tcl flow/report.tcl flow/global_rou
 $(STAMPS)/route: $(BUILD)/5_1_grt.odb flow/setup.tcl flow/report.tcl flow/route.tcl $(SDC) FORCE
 	$(stamp)
 
-$(STAMPS)/final: $(BUILD)/5_route.odb flow/setup.tcl flow/finish.tcl FORCE
+$(STAMPS)/route_extract: $(BUILD)/5_route.odb flow/setup.tcl flow/report.tcl flow/extract.tcl $(SDC) FORCE
+	$(stamp)
+
+$(STAMPS)/eco: $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/setup.tcl flow/report.tcl flow/eco.tcl $(SDC) FORCE
+	$(stamp)
+
+$(STAMPS)/final: $(BUILD)/5_3_eco.odb flow/setup.tcl flow/finish.tcl FORCE
 	$(stamp)
 
 # Clock trees and timing repair at both corners
@@ -142,6 +148,22 @@ $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(TIME) -o $(BUILD)/5_route.time $(OPENROAD_RUN) flow/route.tcl > $(BUILD)/5_route.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/5_route.log; exit 1; }
 	@cat $(BUILD)/5_route.txt $(BUILD)/5_route.time
+
+# Extraction of the routed wires, in a session of its own
+$(BUILD)/5_route.spef: $(STAMPS)/route_extract
+	EXTRACT_STAGE=5_route $(OPENROAD_RUN) flow/extract.tcl > $(BUILD)/5_route_extract.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/5_route_extract.log; exit 1; }
+	@cat $(BUILD)/5_route.extracted.txt
+
+# Repair on the extracted parasitics, with only the changed nets routed again,
+# then a fresh extraction for its figures
+eco: $(BUILD)/5_3_eco.odb
+$(BUILD)/5_3_eco.odb: $(STAMPS)/eco
+	$(TIME) -o $(BUILD)/5_3_eco.time $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/5_3_eco.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/5_3_eco.log; exit 1; }
+	EXTRACT_STAGE=5_3_eco $(OPENROAD_RUN) flow/extract.tcl > $(BUILD)/5_3_eco_extract.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/5_3_eco_extract.log; exit 1; }
+	@grep '^ECO' $(BUILD)/5_3_eco.log; cat $(BUILD)/5_3_eco.extracted.txt $(BUILD)/5_3_eco.time
 
 # Final database, DEF, netlist and picture
 $(BUILD)/6_final.odb: $(STAMPS)/final

@@ -60,10 +60,30 @@ foreach inst [$block getInsts] {
 }
 puts "Macro clock pins taken off: [llength $macro_clocks]"
 
+# Clock gates
+# The tree builder gives each gate's registers a tree of their own and hangs
+# the gates on a tree apart from the registers'. With ICGx1, whose output
+# drives the root of that tree through 20 ps of slew, the gated registers
+# spread 121 ps at SS in the route-03 run against the tree's 40 ps target;
+# ICGx4 brought the spread to 102 ps on the same placement (runs/cts-02).
+set clock_gate_master ICGx4_ASAP7_75t_L
+set resized 0
+foreach inst [$block getInsts] {
+    if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+        $inst swapMaster [$db findMaster $clock_gate_master]
+        incr resized
+    }
+}
+puts "Clock gates resized to $clock_gate_master: $resized"
+
 # Trees of clk and pclk
+# The gates are clustered in tens within 60 um, where the default put them in
+# fours within 176 um, with long wires up to each cluster: the mean arrival at
+# SS fell from 455 to 419 ps (runs/cts-02).
 set clock_buffer BUFx12_ASAP7_75t_L
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
-    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+    -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+    -macro_clustering_size 10 -macro_clustering_max_diameter 60
 step_done "clock tree"
 
 # Leaf nets below a clock net: nets reached through buffers only that clock
@@ -129,6 +149,125 @@ foreach entry $macro_clocks {
     puts [format "Macro %s clocked by %s from %s" [[$pin getInst] getName] [$buffer getName] [$parent getName]]
     incr index
 }
+
+# Clock port buffers
+# The port's driver would otherwise see the wire from the pin up to the
+# tree's first buffers in the middle of the block: each clock gets a buffer
+# at its pin.
+foreach clock_port {clk pclk} {
+    set bterm [$block findBTerm $clock_port]
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net $clock_port \
+        -location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]] \
+        -buffer_name ${clock_port}_port_buffer -net_name ${clock_port}_root
+    # insert_buffer may number the names that it is given
+    foreach iterm [[$bterm getNet] getITerms] {
+        [[[$iterm getInst] findITerm Y] getNet] setSigType CLOCK
+    }
+}
+
+# Latency balancing
+# The tree builder balances the gated branches coarsely: whole gates' worth
+# of registers arrive 40 to 80 ps before the rest. Each register's balancing
+# point is the clock gate above it or, with none, the leaf buffer that drives
+# it. A point whose registers arrive early on average gets buffers ahead of its
+# clock pin, one round at a time, until its mean is within half a buffer of
+# the target: the arrival that three quarters of its clock's registers reach.
+# A later target adds latency to more registers for little less skew.
+proc clock_balance_points {} {
+    set block [ord::get_db_block]
+    set points {}
+    foreach inst [$block getInsts] {
+        if {![string match SDFH* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set net [[$inst findITerm CLK] getNet]
+        set point NULL
+        set leaf NULL
+        while {$net ne "NULL"} {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL"} {
+                break
+            }
+            set driver_inst [$driver getInst]
+            set driver_master [[$driver_inst getMaster] getName]
+            if {[string match ICG* $driver_master]} {
+                set point [$driver_inst findITerm CLK]
+                break
+            }
+            if {![string match BUF* $driver_master]} {
+                break
+            }
+            if {$leaf eq "NULL"} {
+                set leaf [$driver_inst findITerm A]
+            }
+            set net [[$driver_inst findITerm A] getNet]
+        }
+        if {$point eq "NULL"} {
+            set point $leaf
+        }
+        if {$point ne "NULL"} {
+            dict lappend points [[$point getInst] getName]/[[$point getMTerm] getName] [$inst getName]/CLK
+        }
+    }
+    return $points
+}
+
+proc balance_clock_tree {buffer_master step_ps target_quantile max_rounds} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inserted 0
+    for {set round 0} {$round < $max_rounds} {incr round} {
+        estimate_parasitics -placement
+        set means {}
+        set clock_of {}
+        set arrivals {}
+        dict for {point pins} [clock_balance_points] {
+            set sum 0.0
+            set clock [get_name [lindex [get_property [get_pins [lindex $pins 0]] clocks] 0]]
+            foreach pin $pins {
+                set arrival [get_property [get_pins $pin] arrival_max_rise]
+                set sum [expr {$sum + $arrival}]
+                dict lappend arrivals $clock $arrival
+            }
+            dict set clock_of $point $clock
+            dict set means $point [expr {$sum / [llength $pins]}]
+        }
+        if {$round == 0} {
+            set targets {}
+            dict for {clock values} $arrivals {
+                set values [lsort -real $values]
+                dict set targets $clock [lindex $values [expr {int($target_quantile * ([llength $values] - 1))}]]
+            }
+        }
+        set count 0
+        dict for {point mean} $means {
+            if {[dict get $targets [dict get $clock_of $point]] - $mean < 0.5 * $step_ps} {
+                continue
+            }
+            lassign [split $point /] inst_name pin_name
+            set inst [$block findInst $inst_name]
+            set net [[$inst findITerm $pin_name] getNet]
+            lassign [$inst getLocation] x y
+            set name clkbal_$inserted
+            insert_buffer -buffer_cell $buffer_master -net [$net getName] -load_pins [get_pins $point] \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name $name -net_name ${name}_net
+            [[$inst findITerm $pin_name] getNet] setSigType CLOCK
+            incr count
+            incr inserted
+        }
+        puts [format "Clock balance round %d: targets %s ps, %d buffers added" $round $targets $count]
+        if {$count == 0} {
+            break
+        }
+    }
+    return $inserted
+}
+set ::clock_tree_built 1
+read_sdc $func_sdc
+puts "Clock balance buffers: [balance_clock_tree BUFx4_ASAP7_75t_L 20 0.75 8]"
 detailed_placement
 
 # Port budgets count from the clock arrival at the registers, so the

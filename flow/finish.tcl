@@ -3,7 +3,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $threads
 
-read_db $build_dir/5_route.odb
+read_db $build_dir/5_3_eco.odb
 
 # The database and DEF are written before any parasitic extraction, which
 # would drop the router's patches.

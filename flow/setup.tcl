@@ -3,7 +3,12 @@
 set design grimma_tc
 set flow_dir [file dirname [file normalize [info script]]]
 set root_dir [file dirname $flow_dir]
-set build_dir $root_dir/build/$design
+# BUILD_DIR puts a trial run's databases in a folder of its own
+if {[info exists ::env(BUILD_DIR)]} {
+    set build_dir [file normalize $::env(BUILD_DIR)]
+} else {
+    set build_dir $root_dir/build/$design
+}
 
 # Runs repeat exactly only at a fixed thread count
 set threads 8

@@ -1,0 +1,132 @@
+# Repair of the routed grimma_tc on extracted parasitics
+#
+# Hold repair ends at global routing on estimated parasitics, and detailed
+# routing can take a few picoseconds of its margin back; the scan enable's
+# tree is buffered by repair_design on the same estimates. This stage extracts
+# the routed wires with the platform's rules, repairs slew, capacitance and
+# hold on those parasitics at both corners, legalizes only what changed,
+# reroutes only the nets that the changes touched, and fills again.
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/report.tcl
+set_thread_count $threads
+set start [clock seconds]
+
+read_db $build_dir/5_route.odb
+set block [ord::get_db_block]
+read_timing_views {ss ff}
+set ::clock_tree_built 1
+read_sdc $func_sdc
+set_wire_parasitics
+set prefix $build_dir/5_3_eco
+
+# Parasitics of the routed wires, extracted in a session of their own
+foreach corner {ss ff} {
+    read_spef -corner $corner $build_dir/5_route.spef
+}
+step_done "parasitics"
+
+# Cells that repair may use, as in the earlier stages. The scan enable is
+# left free, so that shift paths get hold repair too.
+set_dont_use [get_lib_cells $dont_use_cells]
+set_dont_use [get_lib_cells {*DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}]
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+unset_case_analysis [get_ports scan_en]
+
+# Placement before the repair: name, master and location of every cell
+remove_fillers
+set placed {}
+foreach inst [$block getInsts] {
+    dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+
+# Slew and capacitance with a small margin, since the parasitics are the
+# extracted ones; then hold with 5 ps left for the difference between this
+# extraction and sign-off's.
+set slew_margin_pct 5
+set hold_margin_ps 5
+repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
+step_done "electrical repair"
+repair_timing -hold -hold_margin $hold_margin_ps
+step_done "hold repair"
+
+# Only new and resized cells move: the rest is locked while they are legalized
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+# Nets to route again: every signal net on a cell that is new, resized or moved
+set changed_cells 0
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
+        continue
+    }
+    incr changed_cells
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set removed_cells 0
+dict for {name entry} $placed {
+    if {[$block findInst $name] eq "NULL"} {
+        incr removed_cells
+    }
+}
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "ECO: $changed_cells cells new, resized or moved, $removed_cells removed, [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $prefix.congestion.rpt
+step_done "global route of the changes"
+
+# The detailed router routes every net that has guides, over the wires that
+# stand, so only the touched nets keep theirs.
+if {[dict size $touched]} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+            $net clearGuides
+            incr cleared
+        }
+    }
+    puts "ECO: guides cleared on $cleared untouched nets"
+    detailed_route -output_drc $prefix.drc.rpt -droute_end_iter 30 -drc_report_iter_step 5 -verbose 1
+    step_done "detailed route of the changes"
+    if {[file size $prefix.drc.rpt] > 0} {
+        write_stage_db $build_dir/5_3_eco_unrouted
+        error "detailed routing of the changes left violations: see $prefix.drc.rpt"
+    }
+} else {
+    puts "ECO: nothing to repair"
+}
+
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+check_placement
+global_connect
+step_done "fill"
+
+# The figures after the repair come from a fresh extraction, in a session of
+# its own.
+write_stage_db $prefix
