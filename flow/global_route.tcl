@@ -39,14 +39,19 @@ unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 estimate_parasitics -global_routing
 read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
-repair_design
+# route-03 ended with six SE pins at 322 ps against the 320 ps limit at FF
+# after detailed routing: slew and capacitance keep 10% here.
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
 step_done "electrical repair"
 
+# route-03 lost up to 16 ps of hold at FF between these estimates and
+# extraction (15 ps of margin left -1.1 ps on two endpoints), so hold keeps
+# 25 ps here; the eco stage repairs what is left on extracted parasitics.
 set setup_margin_ps 30
-set hold_margin_ps 15
+set hold_margin_ps 25
 # The port budgets' reference pins are chosen again on the routed tree
 estimate_parasitics -global_routing
 read_sdc $func_sdc
