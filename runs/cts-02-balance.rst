@@ -86,3 +86,11 @@ cells                                  44,382          44,318
 
 The insertion is still above the plan's "about 300 ps": the register tree is matched
 to the gates' branches, each two or three buffers deep below its gate.
+
+A further trial (c2) hung each macro's clock buffer two levels above the leaf nearest its pin,
+in place of one, and balanced the macros with the registers, since the macros arrive about
+40 ps after the registers' mean at SS and their 50 ps input hold time then costs hold
+buffers. It saved 224 cells at the clock stage, but the wire from each higher net to its
+macro slowed that net's other registers: the spread grew from 52 to 72 ps, the port registers
+to -25/+42 ps, and setup fell from +25.9 to +23.3 ps. It is not used; a tap buffer beside the
+higher net, driving the macro's own buffer, would keep that wire off the net.
