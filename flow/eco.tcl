@@ -85,6 +85,45 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Wires of other nets that cross a changed cell can block its pins, and the
+# router moves only the nets that it routes: every net whose pins span a
+# changed cell, with 1 um around it, is routed again too.
+set bloat [expr {[$block getDbUnitsPerMicron]}]
+set boxes {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $bloat}] [expr {[$box yMin] - $bloat}] \
+            [expr {[$box xMax] + $bloat}] [expr {[$box yMax] + $bloat}]]
+    }
+}
+set crossing 0
+foreach net [$block getNets] {
+    if {[dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
+        continue
+    }
+    set xl inf
+    set yl inf
+    set xh -inf
+    set yh -inf
+    foreach term [concat [$net getITerms] [$net getBTerms]] {
+        set box [$term getBBox]
+        set xl [expr {min($xl, [$box xMin])}]
+        set yl [expr {min($yl, [$box yMin])}]
+        set xh [expr {max($xh, [$box xMax])}]
+        set yh [expr {max($yh, [$box yMax])}]
+    }
+    foreach box $boxes {
+        lassign $box bxl byl bxh byh
+        if {$xl <= $bxh && $bxl <= $xh && $yl <= $byh && $byl <= $yh} {
+            dict set touched [$net getName] $net
+            incr crossing
+            break
+        }
+    }
+}
 set removed_cells 0
 dict for {name entry} $placed {
     if {[$block findInst $name] eq "NULL"} {
@@ -97,7 +136,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "ECO: $changed_cells cells new, resized or moved, $removed_cells removed, [dict size $touched] nets to route again"
+puts "ECO: $changed_cells cells new, resized or moved, $removed_cells removed, [dict size $touched] nets to route again ($crossing of them only span a changed cell)"
 global_route -end_incremental -congestion_report_file $prefix.congestion.rpt
 step_done "global route of the changes"
 
@@ -112,7 +151,7 @@ if {[dict size $touched]} {
         }
     }
     puts "ECO: guides cleared on $cleared untouched nets"
-    detailed_route -output_drc $prefix.drc.rpt -droute_end_iter 30 -drc_report_iter_step 5 -verbose 1
+    detailed_route -output_drc $prefix.drc.rpt -droute_end_iter 30 -drc_report_iter_step 1 -verbose 1
     step_done "detailed route of the changes"
     if {[file size $prefix.drc.rpt] > 0} {
         write_stage_db $build_dir/5_3_eco_unrouted
