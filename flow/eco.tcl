@@ -43,12 +43,16 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Slew and capacitance with a small margin, since the parasitics are the
-# extracted ones; then hold with 5 ps left for the difference between this
-# extraction and sign-off's.
+# extracted ones. Setup is brought to the 30 ps that the kit-update ECO needs
+# at SS, and hold keeps 5 ps for the difference between this extraction and
+# sign-off's.
 set slew_margin_pct 5
+set setup_margin_ps 32
 set hold_margin_ps 5
 repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 step_done "electrical repair"
+repair_timing -setup -setup_margin $setup_margin_ps
+step_done "setup repair"
 repair_timing -hold -hold_margin $hold_margin_ps
 step_done "hold repair"
 
