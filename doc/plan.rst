@@ -538,6 +538,26 @@ about 300 ps of insertion delay and 40 ps of skew. The ``pclk`` tree serves only
 corner. Port budgets count from the mean clock arrival at the block's registers, so the
 insertion delay does not eat into them.
 
+The tree builder gives each clock gate's registers a tree of their own and matches the gated
+branches to the ungated registers only coarsely. The clock stage therefore resizes the clock
+gates to ICGx4, clusters them in tens within 60 um, puts a BUFx16f at each clock pin, and then
+balances latency after the tree is built. Each register's balancing point is the clock gate
+above it or, without one, the leaf buffer that drives it. A point whose registers arrive early
+on average gets buffers ahead of its clock pin until its mean is within 10 ps of the arrival
+that three quarters of the clock's registers reach. The runs record *cts-02* gives the trials
+behind these settings.
+
+
+Timing closure
+--------------
+
+Timing repair runs after the tree and after global routing, at SS and FF together, with 30 ps
+of setup margin and 25 ps of hold margin at global routing. The eco stage then works on the
+routed database. It extracts the routed wires with the platform's rules, repairs slew and
+capacitance, setup to 32 ps at SS and hold to 5 ps on those parasitics, legalizes only the new
+and resized cells, and routes again only the nets that they touch or whose pins span them. The
+final database, GDS and sign-off come from that stage.
+
 
 Kit-update ECO
 --------------

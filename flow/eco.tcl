@@ -56,11 +56,18 @@ step_done "setup repair"
 repair_timing -hold -hold_margin $hold_margin_ps
 step_done "hold repair"
 
-# Only new and resized cells move: the rest is locked while they are legalized
+# A threshold swap keeps the cell's footprint and pins, so it needs no new
+# wires; only new and resized cells move, and the rest is locked while they
+# are legalized.
+proc footprint {master_name} {
+    regsub {_ASAP7_75t_(L|SL|R)$} $master_name {} base
+    return $base
+}
 set locked {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $placed $name] && [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]
+    if {[dict exists $placed $name]
+        && [footprint [lindex [dict get $placed $name] 0]] eq [footprint [[$inst getMaster] getName]]
         && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend locked $inst
@@ -72,14 +79,30 @@ foreach inst $locked {
 }
 check_placement
 
-# Nets to route again: every signal net on a cell that is new, resized or moved
+# Nets to route again: every signal net on a cell that is new, resized or
+# moved. Wires of other nets that cross such a cell can block its pins, and
+# the router moves only the nets that it routes, so every net whose pins span
+# a changed cell, with 1 um around it, is routed again too.
 set changed_cells 0
+set swapped_cells 0
 set touched {}
+set boxes {}
+set bloat [expr {[$block getDbUnitsPerMicron]}]
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {[dict exists $placed $name] && [dict get $placed $name] eq $now} {
-        continue
+    set master_name [[$inst getMaster] getName]
+    set location [$inst getLocation]
+    if {[dict exists $placed $name]} {
+        set before [dict get $placed $name]
+        if {[lrange $before 1 end] eq $location} {
+            if {[lindex $before 0] eq $master_name} {
+                continue
+            }
+            if {[footprint [lindex $before 0]] eq [footprint $master_name]} {
+                incr swapped_cells
+                continue
+            }
+        }
     }
     incr changed_cells
     foreach iterm [$inst getITerms] {
@@ -88,20 +111,9 @@ foreach inst [$block getInsts] {
             dict set touched [$net getName] $net
         }
     }
-}
-# Wires of other nets that cross a changed cell can block its pins, and the
-# router moves only the nets that it routes: every net whose pins span a
-# changed cell, with 1 um around it, is routed again too.
-set bloat [expr {[$block getDbUnitsPerMicron]}]
-set boxes {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-    if {![dict exists $placed $name] || [dict get $placed $name] ne $now} {
-        set box [$inst getBBox]
-        lappend boxes [list [expr {[$box xMin] - $bloat}] [expr {[$box yMin] - $bloat}] \
-            [expr {[$box xMax] + $bloat}] [expr {[$box yMax] + $bloat}]]
-    }
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $bloat}] [expr {[$box yMin] - $bloat}] \
+        [expr {[$box xMax] + $bloat}] [expr {[$box yMax] + $bloat}]]
 }
 set crossing 0
 foreach net [$block getNets] {
@@ -140,7 +152,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "ECO: $changed_cells cells new, resized or moved, $removed_cells removed, [dict size $touched] nets to route again ($crossing of them only span a changed cell)"
+puts "ECO: $changed_cells cells new, resized or moved, $swapped_cells swapped in threshold, $removed_cells removed, [dict size $touched] nets to route again ($crossing of them only span a changed cell)"
 global_route -end_incremental -congestion_report_file $prefix.congestion.rpt
 step_done "global route of the changes"
 
