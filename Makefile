@@ -122,7 +122,7 @@ $(STAMPS)/route: $(BUILD)/5_1_grt.odb flow/setup.tcl flow/report.tcl flow/route.
 $(STAMPS)/route_extract: $(BUILD)/5_route.odb flow/setup.tcl flow/report.tcl flow/extract.tcl $(SDC) FORCE
 	$(stamp)
 
-$(STAMPS)/eco: $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/setup.tcl flow/report.tcl flow/eco.tcl $(SDC) FORCE
+$(STAMPS)/eco: $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/setup.tcl flow/report.tcl flow/eco.tcl flow/eco_route.tcl $(SDC) FORCE
 	$(stamp)
 
 $(STAMPS)/final: $(BUILD)/5_3_eco.odb flow/setup.tcl flow/finish.tcl FORCE
@@ -155,12 +155,18 @@ $(BUILD)/5_route.spef: $(STAMPS)/route_extract
 		|| { tail -n 20 $(BUILD)/5_route_extract.log; exit 1; }
 	@cat $(BUILD)/5_route.extracted.txt
 
-# Repair on the extracted parasitics, with only the changed nets routed again,
-# then a fresh extraction for its figures
+# Repair on the extracted parasitics, then routing of the changes. Where the
+# router cannot finish them over the standing wires, every signal net is
+# routed again. A fresh extraction gives the stage's figures.
 eco: $(BUILD)/5_3_eco.odb
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
 	$(TIME) -o $(BUILD)/5_3_eco.time $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/5_3_eco.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/5_3_eco.log; exit 1; }
+	@rm -f $(BUILD)/5_3_eco.odb
+	ECO_ROUTE=changes $(TIME) -o $(BUILD)/5_3_eco_changes.time $(OPENROAD_RUN) flow/eco_route.tcl > $(BUILD)/5_3_eco_changes.log 2>&1 \
+		|| { grep 'ERROR\|^Error' $(BUILD)/5_3_eco_changes.log | tail -n 3; \
+		ECO_ROUTE=all $(TIME) -o $(BUILD)/5_3_eco_all.time $(OPENROAD_RUN) flow/eco_route.tcl > $(BUILD)/5_3_eco_all.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/5_3_eco_all.log; exit 1; }; }
 	EXTRACT_STAGE=5_3_eco $(OPENROAD_RUN) flow/extract.tcl > $(BUILD)/5_3_eco_extract.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/5_3_eco_extract.log; exit 1; }
 	@grep '^ECO' $(BUILD)/5_3_eco.log; cat $(BUILD)/5_3_eco.extracted.txt $(BUILD)/5_3_eco.time

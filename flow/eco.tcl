@@ -1,11 +1,9 @@
 # Repair of the routed grimma_tc on extracted parasitics
 #
-# Hold repair ends at global routing on estimated parasitics, and detailed
-# routing can take a few picoseconds of its margin back; the scan enable's
-# tree is buffered by repair_design on the same estimates. This stage extracts
-# the routed wires with the platform's rules, repairs slew, capacitance and
-# hold on those parasitics at both corners, legalizes only what changed,
-# reroutes only the nets that the changes touched, and fills again.
+# Repair at global routing works on estimated parasitics, and detailed routing
+# can take back some of its margins. This step repairs slew, capacitance, setup
+# and hold on the extracted parasitics at both corners, legalizes only what
+# changed, and lists the nets to route again; flow/eco_route.tcl routes them.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
@@ -44,11 +42,11 @@ global_route -start_incremental
 
 # Slew and capacitance with a small margin, since the parasitics are the
 # extracted ones. Setup is brought to the 30 ps that the kit-update ECO needs
-# at SS, and hold keeps 5 ps for the difference between this extraction and
+# at SS, and hold keeps 10 ps for the difference between this extraction and
 # sign-off's.
 set slew_margin_pct 5
 set setup_margin_ps 32
-set hold_margin_ps 5
+set hold_margin_ps 10
 repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
 step_done "electrical repair"
 repair_timing -setup -setup_margin $setup_margin_ps
@@ -156,32 +154,8 @@ puts "ECO: $changed_cells cells new, resized or moved, $swapped_cells swapped in
 global_route -end_incremental -congestion_report_file $prefix.congestion.rpt
 step_done "global route of the changes"
 
-# The detailed router routes every net that has guides, over the wires that
-# stand, so only the touched nets keep theirs.
-if {[dict size $touched]} {
-    set cleared 0
-    foreach net [$block getNets] {
-        if {![dict exists $touched [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
-            $net clearGuides
-            incr cleared
-        }
-    }
-    puts "ECO: guides cleared on $cleared untouched nets"
-    detailed_route -output_drc $prefix.drc.rpt -droute_end_iter 30 -drc_report_iter_step 1 -verbose 1
-    step_done "detailed route of the changes"
-    if {[file size $prefix.drc.rpt] > 0} {
-        write_stage_db $build_dir/5_3_eco_unrouted
-        error "detailed routing of the changes left violations: see $prefix.drc.rpt"
-    }
-} else {
-    puts "ECO: nothing to repair"
-}
-
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
-check_placement
-global_connect
-step_done "fill"
-
-# The figures after the repair come from a fresh extraction, in a session of
-# its own.
-write_stage_db $prefix
+# The nets to route again, for the routing step
+set nets_file [open $prefix.nets w]
+puts $nets_file [join [dict keys $touched] \n]
+close $nets_file
+write_stage_db $build_dir/5_3_eco_repaired
