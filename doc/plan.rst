@@ -554,7 +554,7 @@ Timing closure
 Timing repair runs after the tree and after global routing, at SS and FF together, with 30 ps
 of setup margin and 25 ps of hold margin at global routing. The eco stage then works on the
 routed database. It extracts the routed wires with the platform's rules, repairs slew and
-capacitance, setup to 32 ps at SS and hold to 5 ps on those parasitics, legalizes only the new
+capacitance, setup to 32 ps at SS and hold to 10 ps on those parasitics, legalizes only the new
 and resized cells, and routes again only the nets that they touch or whose pins span them. The
 final database, GDS and sign-off come from that stage.
 

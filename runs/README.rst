@@ -31,6 +31,8 @@ route-01  42,183 cells    detailed route       +34.0     0    +6.2    0         
 route-02  42,183 cells    routed, streamed     +55.7     0    +2.6    0         0    45,821   6,761 um2
 depth-4   41,678 cells    global route         +34.6     0    +14.9   0         --   43,686   --
 route-03  40,987 cells    routed, streamed     +21.7     0    -1.1    0         0    44,589   6,546 um2
+cts-02    40,987 cells    clock tree           +25.9     0    +14.9   --        --   44,318   6,518 um2
+route-04  40,987 cells    routed, streamed     +35.1     0    +10.0   0         0    47,483   6,841 um2
 ========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
 
 Records:
@@ -53,3 +55,6 @@ Records:
   to 5 at the RTL freeze.
 - route-03-freeze.rst: the frozen RTL (depth 5) routed, streamed and signed
   off, with its remaining misses.
+- cts-02-balance.rst: the clock gates, their clustering and latency balancing.
+- route-04-clean.rst: ``make signoff`` from a clean checkout, the eco stage, and SIGNOFF PASS
+  (excerpt in route-04-signoff.txt).
