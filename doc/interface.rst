@@ -266,7 +266,7 @@ Page reports
 ------------
 
 ``report_valid`` is high while a report is presented. A report is loaded when a pending flag is
-set and CTRL.REPORT_EN is 1, choosing the index after the last one reported in rotating order
+set and CTRL.REPORT_EN is 1, choosing the index after the last one presented in rotating order
 (wrapping from 511 to 0). ``report_page`` is the page index and ``report_gen`` its generation,
 read in the cycle before the report is first presented. Both stay stable until the report is
 accepted. Acceptance clears the flag, unless a store hit on that page was applied in any cycle
@@ -276,7 +276,9 @@ generation follows.
 A report is presented within 4 cycles of the edge that sets its flag when no other report is
 presented or pending and no PAGE_STATUS read is in progress. ``report_ready`` loads the output
 register directly. Clearing CTRL.REPORT_EN drops ``report_valid`` in the next cycle, leaving
-the flag set, and the flags keep collecting while it is clear.
+the flag set, and the flags keep collecting while it is clear. A report withdrawn this way
+still counts as the last one presented, so its page comes round again after the other
+pending pages.
 
 
 Scrub

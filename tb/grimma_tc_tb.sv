@@ -1429,6 +1429,9 @@ module grimma_tc_tb;
                          report_prev_page, report_prev_gen, report_page, report_gen));
       end
 
+      // a report withdrawn by CTRL.REPORT_EN still counts as the last one presented
+      if (report_prev_valid && !report_prev_ready && !report_valid) last_report_page = int'(report_prev_page);
+
       new_report = report_valid && !(report_prev_valid && !report_prev_ready);
       if (new_report) report_present = c;
       if (report_valid && new_report) begin
@@ -3018,6 +3021,61 @@ module grimma_tc_tb;
         apb_write(REG_CTRL, 32'h3);
         wait_reports_idle();
         check_page_status(index_of(t.page_number));
+      end
+
+      // a report withdrawn by REPORT_EN comes round again after the other pending pages
+      begin
+        translation_t pages[$];
+        translation_t last;
+        translation_t withdrawn;
+        translation_t other;
+        int taken[$];
+        int idle;
+        for (int i = 0; i < 3; i++) pages.push_back(page_translation[i]);
+        pages.sort(p) with (index_of(p.page_number));
+        last = pages[0];
+        withdrawn = pages[1];
+        other = pages[2];
+
+        // The lowest page is reported first, so that rotation from it gives the withdrawn page ahead
+        // of the other one, and only rotation from the withdrawn page puts the other first.
+        bump_guard();
+        rearm(last);
+        rearm(withdrawn);
+        rearm(other);
+        bump_guard();
+        store_queue0.push_back(armed_line(last));
+        wait_cycles(20);
+        wait_reports_idle();
+
+        report_ready_percent = 0;
+        bump_guard();
+        store_queue0.push_back(armed_line(withdrawn));
+        wait_cycles(20);
+        if (!report_valid || int'(report_page) != index_of(withdrawn.page_number))
+          fail($sformatf("page %0d not presented before REPORT_EN was cleared", index_of(withdrawn.page_number)));
+        apb_write(REG_CTRL, 32'h1);
+        wait_cycles(4);
+        if (report_valid) fail("report_valid with REPORT_EN 0");
+
+        bump_guard();
+        store_queue1.push_back(armed_line(other));
+        wait_cycles(20);
+        apb_write(REG_CTRL, 32'h3);
+        report_ready_percent = 100;
+        idle = 0;
+        while (idle < 12) begin
+          @(core_tick);
+          if (report_valid && report_ready) taken.push_back(int'(report_page));
+          idle = report_valid ? 0 : idle + 1;
+        end
+        if (taken.size() != 2 || taken[0] != index_of(other.page_number) || taken[1] != index_of(withdrawn.page_number)) begin
+          string list;
+          list = "";
+          foreach (taken[i]) list = {list, $sformatf(" %0d", taken[i])};
+          fail($sformatf("after page %0d was withdrawn, reports of pages%s were taken, expected %0d then %0d",
+                         index_of(withdrawn.page_number), list, index_of(other.page_number), index_of(withdrawn.page_number)));
+        end
       end
 
       page_sweep(4, {translations[0].pointer, 2'b00});
