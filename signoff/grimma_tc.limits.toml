@@ -99,3 +99,10 @@ min = 256.0
 [[goal]]
 figure = "bench_fetch_latency_max"
 max = 9.0
+
+# Outline fixed at RTL freeze: 1.6:1 at 52% starting utilization
+# (die 165.024 x 264.060 um)
+[[goal]]
+figure = "die_area_um2"
+min = 43570.0
+max = 43580.0
