@@ -634,3 +634,16 @@ testbench is written from the specification by someone other than the RTL's auth
 workload run measures one lookup and 256 bits a cycle and a latency of at most 9 cycles, and
 gives the activity for power. *Design review* lists each review finding with the run that
 covers it.
+
+The mutation run of sign-off leaves one survivor, the reset of ``s4_hit`` in ``tc_fetch``
+taken out. ``s4_hit`` is written together with ``s4_valid`` under the same hold condition,
+and every read of it that reaches a valid beat is either gated by ``s4_valid`` or written
+again before the queue push, so ``bundle_hit``, the counters and the page reports are the
+same with and without the reset. The one difference is ``bundle_data`` while ``bundle_valid``
+is low after a core reset. The aligner's take registers load during reset, so the mutant shows
+an earlier bundle's data there, where the design shows zeros until the first beat. The
+interface specification leaves the beat fields undefined while ``bundle_valid`` is low, so
+no test written from it can tell the two apart, and the mutant stays listed as a survivor. A
+probe run in Verilator with a copy of the testbench that printed ``bundle_data`` while
+invalid showed the difference after the mid-traffic reset; that probe is not part of the
+checks.

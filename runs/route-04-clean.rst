@@ -53,7 +53,7 @@ Every failing item was a pending row with nothing left under it (hold at FF in b
 slew at FF in both modes, the scan port buffer, the port register skew) or the record of
 route-03's cell area. Setup passed at +35.1 ps, hold at +10.0 ps, and DRC, LVS, routing, IR
 drop, power, gatesim, equiv, rtl and crossings passed. The rows were removed and the run was
-made again with ``--record``; its verdict is in runs/signoff-excerpt.txt.
+made again with ``--record``; its verdict is in runs/route-04-signoff.txt.
 
 The project's own checks on the final views: check_floorplan meets every target, check_scan
 shifts all twelve chains, check_xprop passes, and check_targets meets everything but the
