@@ -122,10 +122,10 @@ $(STAMPS)/route: $(BUILD)/5_1_grt.odb flow/setup.tcl flow/report.tcl flow/route.
 $(STAMPS)/route_extract: $(BUILD)/5_route.odb flow/setup.tcl flow/report.tcl flow/extract.tcl $(SDC) FORCE
 	$(stamp)
 
-$(STAMPS)/eco: $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/setup.tcl flow/report.tcl flow/eco.tcl flow/eco_route.tcl $(SDC) FORCE
+$(STAMPS)/eco: $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/setup.tcl flow/report.tcl flow/eco.tcl flow/eco_nets.tcl flow/eco_route.tcl $(SDC) FORCE
 	$(stamp)
 
-$(STAMPS)/final: $(BUILD)/5_3_eco.odb flow/setup.tcl flow/finish.tcl FORCE
+$(STAMPS)/final: $(BUILD)/5_3_eco.odb flow/setup.tcl flow/report.tcl flow/finish.tcl flow/extract.tcl FORCE
 	$(stamp)
 
 # Clock trees and timing repair at both corners
@@ -155,26 +155,52 @@ $(BUILD)/5_route.spef: $(STAMPS)/route_extract
 		|| { tail -n 20 $(BUILD)/5_route_extract.log; exit 1; }
 	@cat $(BUILD)/5_route.extracted.txt
 
-# Repair on the extracted parasitics, then routing of the changes. Where the
-# router cannot finish them over the standing wires, every signal net is
-# routed again. A fresh extraction gives the stage's figures.
+# Repair on the extracted parasitics, then routing of the changes over the
+# standing wires. A pin left without access (DRT-1231) adds the nets around
+# it to the next of three attempts. Where they all fail, every signal net is
+# routed again, and the reason is printed. A fresh extraction gives the
+# stage's figures.
+ECO_ATTEMPTS := 1 2 3
+define eco_route
+	@rm -f $(BUILD)/$(1).odb $(BUILD)/$(1).blocked
+	@routed=0; for attempt in $(ECO_ATTEMPTS); do \
+		log=$(BUILD)/$(1)_changes_$$attempt.log; \
+		if BUILD_DIR=$(BUILD) ECO_STAGE=$(1) ECO_ROUTE=changes $(TIME) -o $(BUILD)/$(1)_changes_$$attempt.time \
+			$(OPENROAD_RUN) flow/eco_route.tcl > $$log 2>&1; then routed=1; break; fi; \
+		pin=$$(grep 'DRT-1231' $$log | grep -o '[^ ]*/[^ ().]*' | head -n 1); \
+		if [ -z "$$pin" ]; then \
+			echo "eco route: attempt $$attempt failed without a blocked pin:"; grep 'ERROR\|^Error' $$log | tail -n 3; break; \
+		fi; \
+		echo "eco route: attempt $$attempt stopped at $$pin without an access point (DRT-1231)"; \
+		echo "$$pin" >> $(BUILD)/$(1).blocked; \
+	done; \
+	if [ $$routed = 0 ]; then \
+		echo "eco route: the changes could not be routed over the standing wires; every signal net is routed again"; \
+		BUILD_DIR=$(BUILD) ECO_STAGE=$(1) ECO_ROUTE=all $(TIME) -o $(BUILD)/$(1)_all.time $(OPENROAD_RUN) flow/eco_route.tcl \
+			> $(BUILD)/$(1)_all.log 2>&1 || { tail -n 20 $(BUILD)/$(1)_all.log; exit 1; }; \
+	fi
+endef
+
 eco: $(BUILD)/5_3_eco.odb
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
 	$(TIME) -o $(BUILD)/5_3_eco.time $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/5_3_eco.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/5_3_eco.log; exit 1; }
-	@rm -f $(BUILD)/5_3_eco.odb
-	ECO_ROUTE=changes $(TIME) -o $(BUILD)/5_3_eco_changes.time $(OPENROAD_RUN) flow/eco_route.tcl > $(BUILD)/5_3_eco_changes.log 2>&1 \
-		|| { grep 'ERROR\|^Error' $(BUILD)/5_3_eco_changes.log | tail -n 3; \
-		ECO_ROUTE=all $(TIME) -o $(BUILD)/5_3_eco_all.time $(OPENROAD_RUN) flow/eco_route.tcl > $(BUILD)/5_3_eco_all.log 2>&1 \
-		|| { tail -n 20 $(BUILD)/5_3_eco_all.log; exit 1; }; }
+	$(call eco_route,5_3_eco)
 	EXTRACT_STAGE=5_3_eco $(OPENROAD_RUN) flow/extract.tcl > $(BUILD)/5_3_eco_extract.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/5_3_eco_extract.log; exit 1; }
 	@grep '^ECO' $(BUILD)/5_3_eco.log; cat $(BUILD)/5_3_eco.extracted.txt $(BUILD)/5_3_eco.time
 
-# Final database, DEF, netlist and picture
+# Final database, DEF, netlist and picture, then the final extraction. ASAP7
+# has one set of extraction rules, so the SS and FF parasitics are the same
+# extraction under the two names that the hand-off and the checks read.
 $(BUILD)/6_final.odb: $(STAMPS)/final
 	QT_QPA_PLATFORM=offscreen $(TIME) -o $(BUILD)/6_final.time $(OPENROAD_RUN) flow/finish.tcl > $(BUILD)/6_final.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/6_final.log; exit 1; }
+	EXTRACT_STAGE=6_final $(OPENROAD_RUN) flow/extract.tcl > $(BUILD)/6_final_extract.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/6_final_extract.log; exit 1; }
+	cp $(BUILD)/6_final.spef $(BUILD)/6_final_ss.spef
+	cp $(BUILD)/6_final.spef $(BUILD)/6_final_ff.spef
+	@cat $(BUILD)/6_final.extracted.txt
 
 # GDS, with the kit's cells as instances. KLayout reads the LEFs named in
 # the technology file relative to the DEF's folder, and a DEF read with

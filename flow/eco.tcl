@@ -7,6 +7,7 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
+source $flow_dir/eco_nets.tcl
 set_thread_count $threads
 set start [clock seconds]
 
@@ -78,14 +79,14 @@ foreach inst $locked {
 check_placement
 
 # Nets to route again: every signal net on a cell that is new, resized or
-# moved. Wires of other nets that cross such a cell can block its pins, and
-# the router moves only the nets that it routes, so every net whose pins span
-# a changed cell, with 1 um around it, is routed again too.
+# moved, and every net whose standing wires on M1 to M3 cover such a cell or
+# a pin of a net to route. The router keeps the wires of the nets that it
+# does not route, and a pin whose access points those wires cover stops it
+# (DRT-1231).
 set changed_cells 0
 set swapped_cells 0
 set touched {}
 set boxes {}
-set bloat [expr {[$block getDbUnitsPerMicron]}]
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master_name [[$inst getMaster] getName]
@@ -110,34 +111,21 @@ foreach inst [$block getInsts] {
         }
     }
     set box [$inst getBBox]
-    lappend boxes [list [expr {[$box xMin] - $bloat}] [expr {[$box yMin] - $bloat}] \
-        [expr {[$box xMax] + $bloat}] [expr {[$box yMax] + $bloat}]]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set crossing 0
-foreach net [$block getNets] {
-    if {[dict exists $touched [$net getName]] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} {
-        continue
-    }
-    set xl inf
-    set yl inf
-    set xh -inf
-    set yh -inf
-    foreach term [concat [$net getITerms] [$net getBTerms]] {
-        set box [$term getBBox]
-        set xl [expr {min($xl, [$box xMin])}]
-        set yl [expr {min($yl, [$box yMin])}]
-        set xh [expr {max($xh, [$box xMax])}]
-        set yh [expr {max($yh, [$box yMax])}]
-    }
-    foreach box $boxes {
-        lassign $box bxl byl bxh byh
-        if {$xl <= $bxh && $bxl <= $xh && $yl <= $byh && $byl <= $yh} {
-            dict set touched [$net getName] $net
-            incr crossing
-            break
-        }
+set pin_bloat [expr {[$block getDbUnitsPerMicron] / 10}]
+dict for {name net} $touched {
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend boxes [list [expr {[$box xMin] - $pin_bloat}] [expr {[$box yMin] - $pin_bloat}] \
+            [expr {[$box xMax] + $pin_bloat}] [expr {[$box yMax] + $pin_bloat}]]
     }
 }
+set crossing [covering_nets $block $boxes {M1 M2 M3} $touched]
+foreach net $crossing {
+    dict set touched [$net getName] $net
+}
+set crossing [llength $crossing]
 set removed_cells 0
 dict for {name entry} $placed {
     if {[$block findInst $name] eq "NULL"} {
@@ -150,7 +138,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-puts "ECO: $changed_cells cells new, resized or moved, $swapped_cells swapped in threshold, $removed_cells removed, [dict size $touched] nets to route again ($crossing of them only span a changed cell)"
+puts "ECO: $changed_cells cells new, resized or moved, $swapped_cells swapped in threshold, $removed_cells removed, [dict size $touched] nets to route again ($crossing of them only for their wires over a changed cell or pin)"
 global_route -end_incremental -congestion_report_file $prefix.congestion.rpt
 step_done "global route of the changes"
 

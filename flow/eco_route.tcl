@@ -8,12 +8,14 @@
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
+source $flow_dir/eco_nets.tcl
 set_thread_count $threads
 set start [clock seconds]
 
 set mode $::env(ECO_ROUTE)
-set prefix $build_dir/5_3_eco
-read_db $build_dir/5_3_eco_repaired.odb
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3_eco"}]
+set prefix $build_dir/$stage
+read_db ${prefix}_repaired.odb
 set block [ord::get_db_block]
 
 set listed {}
@@ -24,6 +26,36 @@ foreach name [split [string trim [read $nets_file]] \n] {
     }
 }
 close $nets_file
+
+# Pins that stopped an earlier attempt for want of an access point
+# (DRT-1231): the nets with wires within a micron of them are routed again
+# too, with the pin's own net.
+set blocked_file $prefix.blocked
+if {$mode eq "changes" && [file exists $blocked_file]} {
+    set boxes {}
+    set margin [$block getDbUnitsPerMicron]
+    set blocked_file_id [open $blocked_file]
+    foreach pin_name [split [string trim [read $blocked_file_id]] \n] {
+        set separator [string last / $pin_name]
+        set inst [$block findInst [string range $pin_name 0 $separator-1]]
+        if {$inst eq "NULL"} {
+            error "blocked pin $pin_name: no such instance"
+        }
+        set iterm [$inst findITerm [string range $pin_name $separator+1 end]]
+        if {[$iterm getNet] ne "NULL"} {
+            dict set listed [[$iterm getNet] getName] 1
+        }
+        set box [$inst getBBox]
+        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    close $blocked_file_id
+    set added [covering_nets $block $boxes {M1 M2 M3 M4} $listed]
+    foreach net $added {
+        dict set listed [$net getName] 1
+    }
+    puts "ECO route: [llength $boxes] blocked pins, [llength $added] nets around them added"
+}
 
 # The router routes every net that has guides, over the wires that stand
 set cleared 0

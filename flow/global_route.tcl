@@ -48,10 +48,10 @@ global_route -end_incremental
 step_done "electrical repair"
 
 # route-03 lost up to 16 ps of hold at FF between these estimates and
-# extraction (15 ps of margin left -1.1 ps on two endpoints), so hold keeps
-# 25 ps here; the eco stage repairs what is left on extracted parasitics.
+# extraction. The eco stage repairs hold on extracted parasitics, so 15 ps
+# here leaves it a few endpoints; 25 ps added about 3,000 buffers in route-04.
 set setup_margin_ps 30
-set hold_margin_ps 25
+set hold_margin_ps 15
 # The port budgets' reference pins are chosen again on the routed tree
 estimate_parasitics -global_routing
 read_sdc $func_sdc

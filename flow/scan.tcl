@@ -132,10 +132,16 @@ dict for {name clock} $flops {
     if {[dict exists $second_of $name]} {
         lappend members [dict get $second_of $name]
     }
-    set box [[$block findInst $name] getBBox]
+    set inst [$block findInst $name]
+    set box [$inst getBBox]
     set x [expr {double([$box xMin] + [$box xMax]) / 2 / $dbu}]
     set y [expr {double([$box yMin] + [$box yMax]) / 2 / $dbu}]
-    dict lappend units $clock [list $x $y $members]
+    set gate ""
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        set gate [[$driver getInst] getName]
+    }
+    dict lappend units $clock [list $x $y $members $gate]
 }
 
 # Order of one chain
@@ -175,8 +181,26 @@ proc band_order {units upward} {
     return $order
 }
 
+# The flops of one clock gate are kept together on a chain: a shift from one
+# gate's branch of the clock tree into another's met hold only with buffers
+# on most such links (1,638 of the 2,031 shift hold buffers in route-04's
+# clock stage sat on the 1,871 links between branches).
 proc chain_order {units} {
-    set sorted [lsort -real -index 0 $units]
+    set walk {}
+    set gated {}
+    foreach unit $units {
+        if {[lindex $unit 3] eq ""} {
+            lappend walk [lrange $unit 0 2]
+        } else {
+            dict lappend gated [lindex $unit 3] [lrange $unit 0 2]
+        }
+    }
+    dict for {gate group} $gated {
+        set x [expr {[tcl::mathop::+ {*}[lmap unit $group {lindex $unit 0}]] / [llength $group]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap unit $group {lindex $unit 1}]] / [llength $group]}]
+        lappend walk [list $x $y [concat {*}[lmap unit [band_order $group 1] {lindex $unit 2}]]]
+    }
+    set sorted [lsort -real -index 0 $walk]
     set half [expr {[llength $sorted] / 2}]
     set order [concat [band_order [lrange $sorted 0 $half-1] 1] [band_order [lrange $sorted $half end] 0]]
     concat {*}[lmap unit $order {lindex $unit 2}]

@@ -38,6 +38,7 @@ INSERTION_PS = 300.0
 SKEW_PS = 40.0
 CLOCK_TOLERANCE = 0.10
 CLOCK_TREE_STAGE = 4
+FINAL_STAGE = 6
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 
 INTERFACES = [
@@ -129,6 +130,50 @@ def read_clock_reports(latency_path, skew_paths, registers_path):
     if not clocks:
         raise CheckError("the clock reports name no clock")
     return clocks
+
+
+def clock_figures(database, corner, spef):
+    """Clock latency, skew and register arrivals at one corner, in an OpenROAD session of their own."""
+    latency_path = os.path.join(WORK, f"clock_latency_{corner}.rpt")
+    skew_paths = [os.path.join(WORK, f"clock_skew_{check}_{corner}.rpt") for check in ("setup", "hold")]
+    registers_path = os.path.join(WORK, f"register_arrivals_{corner}.txt")
+    for path in (latency_path, *skew_paths, registers_path):
+        if os.path.exists(path):
+            os.remove(path)
+    parasitics = f"read_spef {{{spef}}}" if spef else "estimate_parasitics -placement"
+    script_path = os.path.join(WORK, f"clock_figures_{corner}.tcl")
+    with open(script_path, "w") as script:
+        script.write(f"""
+            source {{{os.path.join(ROOT, "flow/setup.tcl")}}}
+            read_db {{{database}}}
+            read_timing_views {corner}
+            set ::clock_tree_built 1
+            read_sdc $func_sdc
+            set_wire_parasitics
+            set_wire_rc -clock -layer M5
+            set_propagated_clock [all_clocks]
+            {parasitics}
+            report_clock_latency -digits 1 > {latency_path}
+            report_clock_skew -setup -digits 1 > {skew_paths[0]}
+            report_clock_skew -hold -digits 1 > {skew_paths[1]}
+            set arrivals [open {registers_path} w]
+            foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == CLK"] {{
+                set names {{}}
+                foreach clock [get_property $pin clocks] {{
+                    lappend names [get_name $clock]
+                }}
+                puts $arrivals "[join $names ,] [get_property $pin arrival_max_rise]"
+            }}
+            close $arrivals
+        """)
+    command = ["openroad", "-no_init", "-no_splash", "-exit", script_path]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=3600)
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"clock reports at {corner} timed out") from None
+    if result.returncode != 0 or not all(os.path.isfile(path) for path in (latency_path, *skew_paths, registers_path)):
+        raise CheckError(f"clock reports at {corner} failed: {(result.stderr or result.stdout)[-400:]}")
+    return read_clock_reports(latency_path, skew_paths, registers_path)
 
 
 def main():
@@ -223,69 +268,45 @@ def main():
     if abs(difference) > CELL_TOLERANCE:
         misses.append(f"{cells} placed cells, {100 * difference:+.1f}% from the planned {PLANNED_CELLS}")
 
-    # Clock trees at the slow corner, from the tree stage on
-    print("Clock trees, slow corner")
+    # Clock trees, from the tree stage on. The final database is judged on
+    # its own extraction at SS and FF; earlier ones on placement estimates.
+    print("Clock trees")
     if stage < CLOCK_TREE_STAGE:
         print(f"  not judged: stage {stage} is before the clock tree (stage {CLOCK_TREE_STAGE})")
     else:
-        spef = os.path.splitext(database)[0] + ".spef"
-        parasitics = f"read_spef {{{spef}}}" if os.path.isfile(spef) else "estimate_parasitics -placement"
-        latency_path = os.path.join(WORK, "clock_latency.rpt")
-        skew_paths = [os.path.join(WORK, f"clock_skew_{check}.rpt") for check in ("setup", "hold")]
-        registers_path = os.path.join(WORK, "register_arrivals.txt")
-        for path in (latency_path, *skew_paths, registers_path):
-            if os.path.exists(path):
-                os.remove(path)
-
-        # Register arrivals: the clock pin of every scan flop, by the clock
-        # that reaches it
-        script = f"""
-            read_timing_views ss
-            set ::clock_tree_built 1
-            read_sdc $func_sdc
-            set_wire_parasitics
-            set_wire_rc -clock -layer M5
-            set_propagated_clock [all_clocks]
-            {parasitics}
-            report_clock_latency -digits 1 > {latency_path}
-            report_clock_skew -setup -digits 1 > {skew_paths[0]}
-            report_clock_skew -hold -digits 1 > {skew_paths[1]}
-            set arrivals [open {registers_path} w]
-            foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == CLK"] {{
-                set names {{}}
-                foreach clock [get_property $pin clocks] {{
-                    lappend names [get_name $clock]
-                }}
-                puts $arrivals "[join $names ,] [get_property $pin arrival_max_rise]"
-            }}
-            close $arrivals
-        """
-        result = design.evalTclString(f"if {{[catch {{{script}}} message]}} {{set message}} else {{set message ok}}")
-        if result != "ok" or not all(os.path.isfile(path) for path in (latency_path, *skew_paths, registers_path)):
-            raise CheckError(f"clock reports failed: {result}")
-        print(f"  parasitics: {'extracted, ' + os.path.basename(spef) if os.path.isfile(spef) else 'placement estimate'}")
-        clocks = read_clock_reports(latency_path, skew_paths, registers_path)
-        insertion_limit = INSERTION_PS * (1 + CLOCK_TOLERANCE)
-        skew_limit = SKEW_PS * (1 + CLOCK_TOLERANCE)
-        for name, values in sorted(clocks.items()):
-            registers = values["registers"]
-            mean = sum(registers) / len(registers)
-            verdict = "met" if mean <= insertion_limit else "MISS"
-            figure(f"{name} insertion at {len(registers)} registers",
-                   f"mean {mean:.1f}, {min(registers):.1f} to {max(registers):.1f} ps",
-                   f"about {INSERTION_PS:.0f}, mean at most {insertion_limit:.0f}: {verdict}")
-            if verdict == "MISS":
-                misses.append(f"clock {name} reaches its registers {mean:.1f} ps after the port on average")
-            figure(f"{name} latency at every sink, macros too",
-                   f"{values['latency_min']:.1f} to {values['latency_max']:.1f} ps")
-            spread = max(registers) - min(registers)
-            verdict = "met" if spread <= skew_limit else "MISS"
-            figure(f"{name} skew at the registers", f"{spread:.1f} ps",
-                   f"about {SKEW_PS:.0f}, at most {skew_limit:.0f}: {verdict}")
-            if verdict == "MISS":
-                misses.append(f"clock {name} has {spread:.1f} ps of skew at its registers")
-            figure(f"{name} report_clock_skew less uncertainty",
-                   f"setup {values['setup_skew']:.1f}, hold {values['hold_skew']:.1f} ps")
+        stem = os.path.splitext(database)[0]
+        for corner in ("ss", "ff"):
+            spef = f"{stem}_{corner}.spef"
+            if stage >= FINAL_STAGE and not os.path.isfile(spef):
+                raise CheckError(f"no extracted parasitics at {spef} beside the final database")
+            if corner == "ff" and not os.path.isfile(spef):
+                continue
+            clocks = clock_figures(database, corner, spef if os.path.isfile(spef) else None)
+            print(f"  {corner.upper()}, {'extracted, ' + os.path.basename(spef) if os.path.isfile(spef) else 'placement estimate'}")
+            insertion_limit = INSERTION_PS * (1 + CLOCK_TOLERANCE)
+            skew_limit = SKEW_PS * (1 + CLOCK_TOLERANCE)
+            for name, values in sorted(clocks.items()):
+                registers = values["registers"]
+                mean = sum(registers) / len(registers)
+                spread = max(registers) - min(registers)
+                figure(f"{name} insertion at {len(registers)} registers",
+                       f"mean {mean:.1f}, {min(registers):.1f} to {max(registers):.1f} ps",
+                       f"about {INSERTION_PS:.0f}, mean at most {insertion_limit:.0f}"
+                       + (f": {'met' if mean <= insertion_limit else 'MISS'}" if corner == "ss" else ", at SS"))
+                figure(f"{name} latency at every sink, macros too",
+                       f"{values['latency_min']:.1f} to {values['latency_max']:.1f} ps")
+                figure(f"{name} skew at the registers", f"{spread:.1f} ps",
+                       f"about {SKEW_PS:.0f}, at most {skew_limit:.0f}"
+                       + (f": {'met' if spread <= skew_limit else 'MISS'}" if corner == "ss" else ", at SS"))
+                figure(f"{name} report_clock_skew less uncertainty",
+                       f"setup {values['setup_skew']:.1f}, hold {values['hold_skew']:.1f} ps")
+                # The plan's targets are at the slow corner
+                if corner != "ss":
+                    continue
+                if mean > insertion_limit:
+                    misses.append(f"clock {name} reaches its registers {mean:.1f} ps after the port on average at SS")
+                if spread > skew_limit:
+                    misses.append(f"clock {name} has {spread:.1f} ps of skew at its registers at SS")
 
     if misses:
         for miss in misses:
