@@ -76,136 +76,14 @@ foreach inst [$block getInsts] {
 }
 puts "Clock gates resized to $clock_gate_master: $resized"
 
-# Leaf level of the clk tree
-# The tree builder hangs two or three buffer levels under each clock gate and
-# delays the ungated registers' tree to match: 12 cells from the port to most
-# registers in route-04, 418 ps at SS. Here every clock gate drives at most
-# 16 registers itself, cloned where it has more, and the ungated registers
-# get leaf buffers of 16 the same way, each driver at the middle of its
-# registers. The tree builder then builds the tree above this level only
-# (runs/cts-03).
-proc location_groups {points count} {
-    set xs [lmap point $points {lindex $point 0}]
-    set ys [lmap point $points {lindex $point 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] > [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sorted [lsort -real -index $axis $points]
-    set centers {}
-    for {set i 0} {$i < $count} {incr i} {
-        lappend centers [lrange [lindex $sorted [expr {int(($i + 0.5) * [llength $sorted] / $count)}]] 0 1]
-    }
-    for {set round 0} {$round < 20} {incr round} {
-        set groups [lrepeat $count {}]
-        foreach point $points {
-            set best 0
-            set best_distance inf
-            for {set i 0} {$i < $count} {incr i} {
-                lassign [lindex $centers $i] x y
-                set distance [expr {abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)}]
-                if {$distance < $best_distance} {
-                    set best_distance $distance
-                    set best $i
-                }
-            }
-            lset groups $best [concat [lindex $groups $best] [list $point]]
-        }
-        for {set i 0} {$i < $count} {incr i} {
-            set group [lindex $groups $i]
-            if {[llength $group]} {
-                lset centers $i [list [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / [llength $group]}] \
-                    [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / [llength $group]}]]
-            }
-        }
-    }
-    return [list $groups $centers]
-}
-
-set leaf_size 16
-set clones 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set gated_net [[$inst findITerm GCLK] getNet]
-    set sinks {}
-    foreach iterm [$gated_net getITerms] {
-        if {[$iterm getIoType] eq "INPUT"} {
-            lappend sinks [list {*}[[$iterm getInst] getLocation] $iterm]
-        }
-    }
-    if {[llength $sinks] <= $leaf_size} {
-        continue
-    }
-    set count [expr {int(ceil(double([llength $sinks]) / $leaf_size))}]
-    lassign [location_groups $sinks $count] groups centers
-    for {set i 0} {$i < $count} {incr i} {
-        lassign [lindex $centers $i] x y
-        if {$i == 0} {
-            $inst setLocation [expr {int($x)}] [expr {int($y)}]
-            continue
-        }
-        set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_clone_$i]
-        foreach pin {CLK ENA SE} {
-            [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
-        }
-        set clone_net [odb::dbNet_create $block [$gated_net getName]_clone_$i]
-        $clone_net setSigType CLOCK
-        [$clone findITerm GCLK] connect $clone_net
-        foreach sink [lindex $groups $i] {
-            set iterm [lindex $sink 2]
-            $iterm disconnect
-            $iterm connect $clone_net
-        }
-        $clone setLocation [expr {int($x)}] [expr {int($y)}]
-        $clone setPlacementStatus PLACED
-        incr clones
-    }
-}
-puts "Clock gate clones: $clones"
-detailed_placement
-
-set leaf_buffer_master BUFx6f_ASAP7_75t_L
-set clk_net [$block findNet clk]
-set sinks {}
-foreach iterm [$clk_net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm getIoType] eq "INPUT" && [$master isSequential] && ![string match ICG* [$master getName]]} {
-        lappend sinks [list {*}[[$iterm getInst] getLocation] $iterm]
-    }
-}
-set count [expr {int(ceil(double([llength $sinks]) / $leaf_size))}]
-lassign [location_groups $sinks $count] groups centers
-set leaves 0
-for {set i 0} {$i < $count} {incr i} {
-    if {![llength [lindex $groups $i]]} {
-        continue
-    }
-    lassign [lindex $centers $i] x y
-    set buffer [odb::dbInst_create $block [$db findMaster $leaf_buffer_master] clkleaf_$i]
-    set leaf_net [odb::dbNet_create $block clkleaf_$i]
-    $leaf_net setSigType CLOCK
-    [$buffer findITerm A] connect $clk_net
-    [$buffer findITerm Y] connect $leaf_net
-    foreach sink [lindex $groups $i] {
-        set iterm [lindex $sink 2]
-        $iterm disconnect
-        $iterm connect $leaf_net
-    }
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
-    $buffer setPlacementStatus PLACED
-    incr leaves
-}
-puts "Leaf buffers: $leaves"
-detailed_placement
-
-# Trees of clk and pclk above the leaf level
-# Only the clock nets are built, so the leaf level stays as it is, and every
-# leaf driver is a plain sink. Clusters of ten within 80 um and buffers up to
-# BUFx24 gave the lowest mean of the trials.
-clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L \
-    -buf_list {BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L} \
+# Trees of clk and pclk
+# The gates are clustered in tens within 60 um, where the default put them in
+# fours within 176 um, with long wires up to each cluster: the mean arrival at
+# SS fell from 455 to 419 ps (runs/cts-02).
+set clock_buffer BUFx12_ASAP7_75t_L
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
     -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
-    -macro_clustering_size 10 -macro_clustering_max_diameter 60 -no_insertion_delay \
-    -clk_nets {clk pclk} -sink_clustering_size 10 -sink_clustering_max_diameter 80
+    -macro_clustering_size 10 -macro_clustering_max_diameter 60
 step_done "clock tree"
 
 # Leaf nets below a clock net: nets reached through buffers only that clock
@@ -233,12 +111,14 @@ proc tree_leaf_nets {net} {
     return $leaves
 }
 
-# Each macro gets a buffer of its own beside its clock pin, driven from the
-# net above the leaf nearest the pin. It is one stage deep like the leaf
-# drivers, but a BUFx12 with one load is quicker than a clock gate or leaf
-# buffer with 16, so the macros are clocked about 40 ps ahead of the
-# registers, which eases their 50 ps input hold and their read paths.
-set clock_buffer BUFx12_ASAP7_75t_L
+# Each macro is clocked about one buffer stage ahead of the registers around
+# it: its buffer hangs on the net two levels above the leaf nearest its pin,
+# beside that leaf's parent buffer, and drives the wire to the pin. The
+# macros' inputs need 50 ps of hold, and with the macros on the leaves' level
+# 393 of the clock stage's 3,178 hold buffers in route-04 served macro inputs.
+# Hung at the pin instead, the long wire slowed the other loads of that net
+# (runs/cts-02, trial c2).
+set macro_buffer BUFx16f_ASAP7_75t_L
 set index 0
 foreach entry $macro_clocks {
     lassign $entry pin net
@@ -262,14 +142,19 @@ foreach entry $macro_clocks {
     if {$leaf_buffer eq "NULL"} {
         error "no leaf of the clock tree found for [[$pin getInst] getName]"
     }
-    set parent [[$leaf_buffer findITerm A] getNet]
-    set buffer [odb::dbInst_create $block [$db findMaster $clock_buffer] clkbuf_macro_$index]
+    set tap [[[$leaf_buffer findITerm A] getNet] getFirstOutput]
+    if {$tap eq "NULL" || ![string match BUF* [[[$tap getInst] getMaster] getName]]} {
+        error "the leaf [$leaf_buffer getName] of [[$pin getInst] getName] has no buffer above it"
+    }
+    set tap [$tap getInst]
+    set parent [[$tap findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [$db findMaster $macro_buffer] clkbuf_macro_$index]
     set macro_net [odb::dbNet_create $block clknet_macro_$index]
     $macro_net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $macro_net
     $pin connect $macro_net
-    $buffer setLocation $pin_x $pin_y
+    $buffer setLocation {*}[$tap getLocation]
     $buffer setPlacementStatus PLACED
     puts [format "Macro %s clocked by %s from %s" [[$pin getInst] getName] [$buffer getName] [$parent getName]]
     incr index
