@@ -576,6 +576,76 @@ configuration, ``grimma_tc_eco``, with the same limits, the updated platform and
 rules and a ``[frozen]`` table. A project check counts the banned instances, and the run
 records give the figures before and after.
 
+The kit update as applied
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make kit`` writes the updated kit to ``build/kit`` with ``eco/kit_update.py``. The Liberty
+copies keep every cell and mark each banned one ``dont_use``, and ``banned_cells.txt`` lists
+them for ``make check-banned``. The ban is read from the SLVT Liberty that the flow reads, all
+cells included, also those the flow keeps out of use. It is taken at SS, TT and FF apart, and
+the script stops unless the three agree.
+
+A family is the cell name without its drive and the ``_ASAP7_75t_SL`` suffix, so ``NAND2xp33``
+and ``NAND2x2`` are both ``NAND2``. The drive is read as a number with ``p`` as the decimal
+point (``xp33`` is 0.33, ``x1p5`` is 1.5), and a letter variant such as ``BUFx4f`` ranks just
+above ``BUFx4``. A cell is a state element when its Liberty has an ``ff``, ``latch`` or
+``statetable`` group or the ``clock_gating_integrated_cell`` attribute. Every drive of such a
+family is banned, which takes in the ICG clock gates, since each holds a latch. Every other
+family loses its smallest drive (``NAND2xp33``, ``AND2x2``, ``BUFx2``), and a family of one cell
+(``FAx1``, ``HB1xp67``) loses its only cell. Its LVT twin stays in use. The tap, filler and decap
+cells have no Liberty cell and are not banned. They have no function or timing, the flow fills
+with the SLVT fillers, and the ``xp5`` of ``FILLERxp5`` is a width, not a drive.
+
+For capacitance, ``set_layer_rc -capacitance`` of M1 to M4 in ``setRC.tcl`` is raised by 10%.
+The M1 value there is a placeholder of 1e-10, so estimates on M1 do not change. The
+``set_wire_rc`` averages stay as installed, because they belong to no single layer. A row of
+the extraction rules gives spacing, coupling, fringe and resistance, and in every OVER, UNDER,
+OVER-UNDER and DIAGUNDER table of Metal 1 to 4 the coupling and fringe values are raised.
+A table belongs to the layer of the wire it describes, so ``Metal 3 UNDER 5`` (an M3 wire
+below M5) is raised and ``Metal 5 OVER 3`` is not. RESOVER tables hold only spacings and
+resistance and are left alone. The installed technology LEF has no ``CAPACITANCE`` or
+``EDGECAPACITANCE`` on any layer, so it is copied as it is. The script stops on a missing file
+or layer, a cell without a drive, a Liberty cell it cannot parse, or a file where nothing
+changed, and ``make test-eco-checks`` shows each of these on an input in ``tests/cases``.
+
+The counts below come from ``make kit`` on the installed platform (``build/kit/kit_update.txt``).
+
+================================================  =======
+kit update                                        count
+================================================  =======
+SLVT cells in the Liberty read, at each corner    202
+families                                          94
+banned flip-flops (DFF, SDF)                      17
+banned latches (DHL, DLL)                         6
+banned clock gates (ICG)                          10
+banned smallest drives                            84
+banned cells in all                               117
+Liberty cells given ``dont_use``, each corner     117
+``setRC.tcl`` capacitances raised                 4
+technology LEF capacitances raised                0
+extraction rule capacitances raised               1,446
+================================================  =======
+
+The 1,446 extraction values are 185 on M1, 331 on M2, 416 on M3 and 514 on M4. Of the 84
+smallest drives, 36 are cells that the flow can pick, the rest being fractional or x1p5
+drives that it keeps out of use anyway.
+
+``make check-banned BANNED_DB=...`` counts the banned instances of a database or netlist and
+fails on any. No routed database was at hand when the rule was written, so the table gives two
+earlier ones: the placed database of this checkout at commit b21f562 and the global-route
+database of a development run of the flow at commit 110077d. As expected, every banned
+instance is a smallest-drive cell left by timing repair.
+
+=======================  ======  ============
+banned cell              placed  global route
+=======================  ======  ============
+``BUFx2_ASAP7_75t_SL``   2       4
+``OR4x1_ASAP7_75t_SL``   1       2
+``AND2x2_ASAP7_75t_SL``  0       1
+``OA21x2_ASAP7_75t_SL``  0       1
+total                    3       8
+=======================  ======  ============
+
 
 Sizing
 ------

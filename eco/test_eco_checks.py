@@ -1,0 +1,122 @@
+#!/usr/bin/env python3
+"""Bad and good inputs of the kit update and of check_banned, each run to its expected end."""
+
+import gzip
+import os
+import shutil
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+CASES = ROOT / "tests/cases"
+WORK = ROOT / "build/checks/eco"
+PLATFORM = Path(os.environ.get("FLOW_HOME") or "/opt/orfs/flow") / "platforms/asap7"
+OPENROAD = os.environ.get("OPENROAD", "openroad")
+
+# Broken kits: the case file, the installed file it stands in for, and the failure expected
+KIT_CASES = [
+    ("kit_no_m3_setRC.tcl", "setRC.tcl", "lines for M3"),
+    ("kit_no_m2_tech.lef", "lef/asap7_tech_1x_201209.lef", "no LAYER M2"),
+    ("kit_no_drive.lib", "lib/NLDM/asap7sc7p5t_SIMPLE_SLVT_TT_nldm_211120.lib.gz", "TIEHI_ASAP7_75t_SL has no drive"),
+    ("kit_no_m1_m4.rules", "rcx_patterns.rules", "no capacitance of Metal 1 changed"),
+]
+
+# Netlists and databases: the case, the exit status expected and a line expected in the output
+BANNED_CASES = [
+    ("eco_banned.v", 1, "4 banned instances of 3 cells"),
+    ("eco_clean.v", 0, "no banned instance"),
+    ("eco_unparsed.v", 2, "unparsed statement"),
+    ("eco_banned.odb", 1, "4 banned instances of 3 cells"),
+    ("eco_clean.odb", 0, "no banned instance"),
+]
+
+DATABASE_SCRIPT = """
+read_lef {platform}/lef/asap7_tech_1x_201209.lef
+read_lef {platform}/lef/asap7sc7p5t_28_L_1x_220121a.lef
+read_lef {platform}/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+read_verilog {netlist}
+link_design eco_case
+write_db {database}
+"""
+
+results = []
+
+
+def record(name, passed, detail, output=""):
+    results.append(passed)
+    print(f"{'pass' if passed else 'FAIL'}  {name:<22} {detail}")
+    if not passed and output:
+        print("      " + "\n      ".join(output.strip().splitlines()[-6:]))
+
+
+def platform_with(case, replaced, folder):
+    """The installed platform as links, with one file taken from a case."""
+    for source in PLATFORM.rglob("*"):
+        if source.is_file():
+            target = folder / source.relative_to(PLATFORM)
+            target.parent.mkdir(parents=True, exist_ok=True)
+            target.symlink_to(source)
+    target = folder / replaced
+    target.unlink()
+    data = (CASES / case).read_bytes()
+    target.write_bytes(gzip.compress(data, mtime=0) if target.suffix == ".gz" else data)
+
+
+def run(command):
+    result = subprocess.run(command, capture_output=True, text=True, cwd=ROOT, timeout=600)
+    return result.returncode, result.stdout + result.stderr
+
+
+def main():
+    shutil.rmtree(WORK, ignore_errors=True)
+    WORK.mkdir(parents=True)
+    kit_update = [sys.executable, str(ROOT / "eco/kit_update.py")]
+
+    # Broken kits fail
+    for case, replaced, expected in KIT_CASES:
+        folder = WORK / Path(case).stem
+        platform_with(case, replaced, folder / "platform")
+        status, output = run(kit_update + [str(folder / "kit"), "--platform", str(folder / "platform")])
+        passed = status == 1 and expected in output and not (folder / "kit").exists()
+        record(case, passed, f"exit {status}, '{expected}' {'seen' if expected in output else 'not seen'}", output)
+
+    # The installed kit passes
+    good_kit = WORK / "good/kit"
+    status, output = run(kit_update + [str(good_kit), "--platform", str(PLATFORM)])
+    banned_list = good_kit / "banned_cells.txt"
+    record("installed kit", status == 0 and banned_list.is_file(), f"exit {status}", output)
+    if not banned_list.is_file():
+        return 1
+
+    # Databases of the test netlists
+    for netlist in ("eco_banned", "eco_clean"):
+        script = WORK / f"{netlist}.tcl"
+        script.write_text(DATABASE_SCRIPT.format(platform=PLATFORM, netlist=CASES / f"{netlist}.v",
+                                                 database=WORK / f"{netlist}.odb"))
+        status, output = run([OPENROAD, "-no_init", "-no_splash", "-exit", str(script)])
+        if status != 0 or not (WORK / f"{netlist}.odb").is_file():
+            record(f"{netlist}.odb", False, f"database not written, exit {status}", output)
+
+    # Banned instances fail, a clean netlist passes, an unreadable one cannot run
+    for case, expected_status, expected in BANNED_CASES:
+        if case.endswith(".odb"):
+            command = [OPENROAD, "-python", "-no_splash", "-exit", "eco/check_banned.py", str(WORK / case)]
+        else:
+            command = [sys.executable, "eco/check_banned.py", str(CASES / case)]
+        status, output = run(command + ["--banned", str(banned_list)])
+        passed = status == expected_status and expected in output
+        record(case, passed, f"exit {status} (expected {expected_status}), '{expected}' "
+               f"{'seen' if expected in output else 'not seen'}", output)
+    status, output = run([sys.executable, "eco/check_banned.py", str(CASES / "eco_clean.v"),
+                          "--banned", str(WORK / "missing.txt")])
+    record("missing banned list", status == 2 and "no banned cell list" in output, f"exit {status} (expected 2)",
+           output)
+
+    failed = results.count(False)
+    print(f"test-eco-checks: {len(results)} cases, {failed} not as expected")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
