@@ -228,28 +228,106 @@ $(BUILD)/6_final.gds: $(BUILD)/6_final.odb $(BUILD)/klayout.lyt
 	@mv $(BUILD)/6_final.tmp.gds $@
 	@ls -l $@
 
-# Hand-off views of the final design. The SPEF is sign-off's own extraction,
-# so this follows a sign-off run. The timing models are written one corner a
-# session, from constraints without set_driving_cell.
-HANDOFF = $(BUILD)/handoff
-SIGNOFF_OUT := build/signoff/$(DESIGN)
-handoff: $(BUILD)/6_final.gds
-	@mkdir -p $(HANDOFF)/model_constraints
-	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.def $(HANDOFF)/
-	cp $(SDC) $(HANDOFF)/
-	grep -v '^set_driving_cell' constraints/common.sdc > $(HANDOFF)/model_constraints/common.sdc
-	cp constraints/func.sdc $(HANDOFF)/model_constraints/
-	for corner in ss ff; do \
-		spef=$(SIGNOFF_OUT)/parasitics/$$(echo $$corner | tr a-z A-Z).spef; \
-		[ -f "$$spef" ] || { echo "no $$spef: run make signoff first"; exit 1; }; \
-		cp $$spef $(HANDOFF)/$(DESIGN)_$$corner.spef; \
-		HANDOFF_CORNER=$$corner HANDOFF_SPEF=$$spef $(OPENROAD_RUN) flow/handoff.tcl > $(HANDOFF)/$$corner.log 2>&1 \
-			|| { tail -n 20 $(HANDOFF)/$$corner.log; exit 1; }; \
-	done
-	@ls -l $(HANDOFF)
+# Hand-off views of each design, from its final database and its own final
+# extraction at SS and FF. The timing models are written one corner a
+# session, from constraints without set_driving_cell, and the ECO's with the
+# updated kit. The views are then read back on a top stub, and their arcs
+# compared with the block's own timing.
+HANDOFF_DESIGNS ?= grimma_tc grimma_tc_eco
+HANDOFF_ROOT ?= build
+HANDOFF_FINAL = 6_final.odb 6_final.def 6_final.gds 6_final_ss.spef 6_final_ff.spef
+HANDOFF_CORNERS = ss ff
+handoff_kit = $(if $(filter %_eco,$(1)),eco/kit.tcl)
+handoff_env = BUILD_DIR=$(HANDOFF_ROOT)/$(1) HANDOFF_NAME=$(1) HANDOFF_KIT=$(call handoff_kit,$(1))
 
-# Sign-off of the whole flow, then the project's own checks. Every check
-# runs even when an earlier one fails, and the target fails if any did.
+# The ECO's views are built only from its finished run
+ifneq ($(filter handoff,$(MAKECMDGOALS)),)
+handoff_missing := $(foreach design,$(filter-out $(DESIGN),$(HANDOFF_DESIGNS)),$(foreach file,$(HANDOFF_FINAL),\
+	$(if $(wildcard $(HANDOFF_ROOT)/$(design)/$(file)),,$(HANDOFF_ROOT)/$(design)/$(file))))
+ifneq ($(strip $(handoff_missing)),)
+$(error handoff: missing $(strip $(handoff_missing)); finish that design's run first, or give HANDOFF_DESIGNS=$(DESIGN))
+endif
+endif
+
+# Read-back of one design's views, each corner in sessions of its own
+define handoff_check
+	@mkdir -p $(HANDOFF_ROOT)/$(1)/handoff/check
+	@for corner in $(HANDOFF_CORNERS); do \
+		for side in block model; do \
+			log=$(HANDOFF_ROOT)/$(1)/handoff/check/$${corner}_$$side.log; \
+			$(call handoff_env,$(1)) HANDOFF_CORNER=$$corner HANDOFF_SIDE=$$side $(TIME) -o $$log.time \
+				$(OPENROAD_RUN) scripts/check_handoff.tcl > $$log 2>&1 \
+				|| { grep '^MISS\|^Error\|^ERROR' $$log | head -n 20; sed -n '/^port /,$$p' $$log; exit 1; }; \
+		done; \
+		sed -n '/^$(1) at /,$$p' $$log; \
+	done
+endef
+
+.PHONY: handoff handoff-check handoff-check-case
+handoff: $(HANDOFF_DESIGNS:%=$(HANDOFF_ROOT)/%/handoff/manifest.txt)
+
+$(HANDOFF_ROOT)/%/handoff/manifest.txt: $(if $(filter build,$(HANDOFF_ROOT)),$(BUILD)/6_final.gds) FORCE
+	@for file in $(HANDOFF_FINAL:%=$(HANDOFF_ROOT)/$*/%) $(call handoff_kit,$*); do \
+		[ -f $$file ] || { echo "handoff: no $$file for the views of $*"; exit 1; }; \
+	done
+	rm -rf $(@D)
+	@mkdir -p $(@D)/model_constraints
+	cp $(HANDOFF_ROOT)/$*/6_final.odb $(@D)/$*.odb
+	cp $(HANDOFF_ROOT)/$*/6_final.def $(@D)/$*.def
+	cp $(HANDOFF_ROOT)/$*/6_final.gds $(@D)/$*.gds
+	for corner in $(HANDOFF_CORNERS); do cp $(HANDOFF_ROOT)/$*/6_final_$$corner.spef $(@D)/$*_$$corner.spef; done
+	cp $(SDC) $(@D)/
+	grep -v '^set_driving_cell' constraints/common.sdc > $(@D)/model_constraints/common.sdc
+	cp constraints/func.sdc $(@D)/model_constraints/
+	$(TIME) -o $(@D)/abstract.time $(OPENROAD) -python -no_splash -exit flow/abstract.py $(@D)/$*.odb $(@D)/$*.lef \
+		> $(@D)/abstract.log 2>&1 || { tail -n 20 $(@D)/abstract.log; exit 1; }
+	@tail -n 1 $(@D)/abstract.log
+	for corner in $(HANDOFF_CORNERS); do \
+		$(call handoff_env,$*) HANDOFF_CORNER=$$corner \
+			$(TIME) -o $(@D)/$$corner.time $(OPENROAD_RUN) flow/handoff.tcl > $(@D)/$$corner.log 2>&1 \
+			|| { tail -n 20 $(@D)/$$corner.log; exit 1; }; \
+	done
+	$(call handoff_check,$*)
+	cd $(@D) && sha256sum $*.* $*_* *.sdc model_constraints/* > manifest.txt.tmp && mv manifest.txt.tmp manifest.txt
+	@ls -l $(@D)
+
+handoff-check: $(HANDOFF_DESIGNS:%=$(HANDOFF_ROOT)/%/handoff/check/passed)
+
+$(HANDOFF_ROOT)/%/handoff/check/passed: FORCE
+	$(call handoff_check,$*)
+	@touch $@
+
+# The checks seen to fail: the read-back on the SS model with one setup arc
+# 50 ps late, and the abstract on a database with a shape in an M7 channel
+HANDOFF_CASE = $(HANDOFF_ROOT)/$(DESIGN)/handoff/check/shifted_ss
+HANDOFF_SHAPE_CASE = $(HANDOFF_ROOT)/$(DESIGN)/handoff/check/channel_shape
+handoff-check-case:
+	python3 tests/cases/shifted_arc.py $(HANDOFF_ROOT)/$(DESIGN)/handoff/$(DESIGN)_ss.lib 'fetch_pc[0]' 50 $(HANDOFF_CASE).lib
+	@if $(call handoff_env,$(DESIGN)) HANDOFF_CORNER=ss HANDOFF_SIDE=model HANDOFF_LIB=$(HANDOFF_CASE).lib \
+		$(OPENROAD_RUN) scripts/check_handoff.tcl > $(HANDOFF_CASE).log 2>&1; then \
+		echo "handoff-check-case: the shifted arc passed the read-back"; exit 1; \
+	fi
+	@sed -n '/^$(DESIGN) at /,$$p' $(HANDOFF_CASE).log
+	@grep -q '^fetch_pc\[0\] *setup *rise .*MISS$$' $(HANDOFF_CASE).log \
+		|| { echo "handoff-check-case: the read-back failed, but not on the shifted arc"; exit 1; }
+	@echo "handoff-check-case: the read-back fails on the shifted arc, as it must"
+	$(OPENROAD) -python -no_splash -exit tests/cases/channel_shape.py $(HANDOFF_ROOT)/$(DESIGN)/handoff/$(DESIGN).odb \
+		$(HANDOFF_SHAPE_CASE).odb
+	@if $(OPENROAD) -python -no_splash -exit flow/abstract.py $(HANDOFF_SHAPE_CASE).odb $(HANDOFF_SHAPE_CASE).lef \
+		> $(HANDOFF_SHAPE_CASE).log 2>&1; then \
+		echo "handoff-check-case: the abstract took a shape in a channel"; exit 1; \
+	fi
+	@grep '^MISS\|^abstract' $(HANDOFF_SHAPE_CASE).log
+	@grep -q '^MISS VDD has an M7 shape' $(HANDOFF_SHAPE_CASE).log \
+		|| { echo "handoff-check-case: the abstract failed, but not on the channel shape"; exit 1; }
+	@rm -f $(HANDOFF_SHAPE_CASE).odb
+	@echo "handoff-check-case: the abstract refuses the shape in the channel, as it must"
+
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+# Sign-off of the whole flow, then the project's own checks, then the
+# kit-update ECO and its sign-off. Every check runs even when an earlier one
+# fails, and the target fails if any did.
 signoff: final
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
@@ -257,4 +335,8 @@ signoff: final
 	$(OPENROAD) -python -no_splash -exit scripts/check_targets.py $(BUILD)/6_final.odb || status=1; \
 	python3 scripts/check_scan.py $(BUILD)/6_final.v || status=1; \
 	python3 scripts/check_xprop.py $(BUILD)/6_final.v || status=1; \
+	$(MAKE) eco-signoff || status=1; \
 	exit $$status
+
+# Kit update and the kit-update ECO on the frozen design
+include eco/kit.mk eco/eco.mk

@@ -35,18 +35,39 @@ Routing over the block
 The block routes its signals on M2 to M7, and M8 and M9 carry only its power. One third of the
 M7 tracks is left to the processor top, as vertical channels over the full height of the block.
 M7 tracks lie at x = 0.016 + 0.064 n um from the block's origin, and the last 32 tracks of
-every 96 form a channel. Channel k therefore spans about x = 4.08 + 6.144 k to 6.13 + 6.144 k
-um, and about 26 channels cross the block. The channels hold no shape of the block, power vias
-included, and the abstract LEF leaves them open. Everything else on M1 to M7 is blocked in the
-abstract.
+every 96 form a channel, so channel k holds the tracks at x = 4.112 + 6.144 k to 6.096 + 6.144 k
+um. The block keeps every shape, power vias included, out of x = 4.080 + 6.144 k to
+6.128 + 6.144 k. Of the 27 channels, 26 are full and the last, at the east edge, has 19 tracks
+(x = 163.856 to 165.008 um), so 851 of the 2,579 M7 tracks are reserved.
+
+The abstract LEF blocks the layers as follows.
+
+=======  ==============================================================================
+layer    obstruction in the abstract
+=======  ==============================================================================
+M1-M3    the whole block
+M4, M5   the whole block, except the signal pins and one minimum spacing around each
+M6       the whole block
+M7       the whole block, except x = 4.064 + 6.144 k to 6.144 + 6.144 k over the full height
+M8       the whole block
+M9       none, the layer holds only the VDD and VSS pins
+=======  ==============================================================================
+
+The M7 openings are wider than the block's own keep-out, by 0.016 um on each side, so that a
+wire of minimum width on the first and last track of a channel keeps the minimum spacing of
+0.032 um to the obstruction. The M7 obstruction is given with a DESIGNRULEWIDTH of 0.032 um,
+because the block's shapes beside a channel are minimum-width wires, and the wide-metal spacing
+of a 4 um obstruction would take the edge tracks away. The top reaches each signal pin in its own
+layer from outside the block's edge.
 
 
 Power
 -----
 
-The supply pins VDD and VSS are the block's M8 and M9 meshes. The block is fed only through the
-processor's bump pads above it, not along whole straps. It assumes 16 um pads with each rail's
-pads 50 um apart, on a grid aligned to the block's origin.
+The supply pins VDD and VSS are the block's M9 straps, 1.6 um wide and running over the height
+of the core. Its M8 mesh lies under them and is blocked in the abstract. The block is fed only
+through the processor's bump pads above it, not along whole straps. It assumes 16 um pads with
+each rail's pads 50 um apart, on a grid aligned to the block's origin.
 
 =====  =============================  ================================================
 rail   pad centres (um)               M9 straps of the rail
@@ -54,6 +75,9 @@ rail   pad centres (um)               M9 straps of the rail
 VDD    x = 25 + 50 i, y = 25 + 50 j   one under every VDD pad column, at x = 25 + 50 i
 VSS    x = 50 + 50 i, y = 50 + 50 j   one under every VSS pad column, at x = 50 + 50 i
 =====  =============================  ================================================
+
+Inside the die this gives VDD straps at x = 25, 75 and 125 um and VSS straps at x = 50, 100 and
+150 um. The VSS pads centred on the west and south edges have no strap under them.
 
 The processor top places every instance unrotated and unmirrored, with its origin on a VSS
 pad centre, so that the pads fall on these points. The block's IR analysis feeds each pad as points
@@ -132,19 +156,38 @@ the shift period outside the block.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the frozen design to ``build/grimma_tc/handoff/``, and
-``make handoff-eco`` those of the kit-update ECO to ``build/grimma_tc_eco/handoff/``. Both sets
-come from the final routed database of their design.
+``make handoff`` writes the views of the frozen design to ``build/grimma_tc/handoff/`` and those
+of the kit-update ECO to ``build/grimma_tc_eco/handoff/``. Both sets come from the final routed
+database and the final extraction of their design, and the ECO's timing models are written with
+the updated kit's Liberty. Until the ECO has finished, ``make handoff HANDOFF_DESIGNS=grimma_tc``
+builds the frozen design's views alone. Each folder holds a ``manifest.txt`` with the checksum of
+every view.
 
 =========  ===================================================================================
 view       contents
 =========  ===================================================================================
+database   the routed OpenROAD database and its DEF
 GDS        the layout with the kit's standard cells merged, the fakeram macros as cell
            references only, since the kit ships no layout for them
-LEF        abstract of the outline, the pins, the M8 and M9 supply pins and the obstructions,
-           with the M7 channels open
+LEF        abstract of the outline, the signal pins, the VDD and VSS pins on M9 and the
+           obstructions given above
 Liberty    timing model of the ports at the SS corner (0.63 V, 100 C) and the FF corner
-netlist    Verilog of the routed design, with the scan chains connected
-SPEF       parasitics extracted from the routed design
+           (0.77 V, 0 C), each written with only its own corner loaded
+netlist    Verilog of the routed design, with the scan chains connected, with and without
+           the cells' supply pins
+SPEF       parasitics of the routed design at SS and FF, from its own final extraction
 SDC        the constraints of the func and shift modes, with the port budgets above
 =========  ===================================================================================
+
+The Liberty models leave out the block's on-chip variation derates, which the top applies to
+them as to its own cells. A model has one clock-to-output arc for each output, the late one, so
+the early clock-to-output that the top's hold check reads is the late one too.
+
+At the end of ``make handoff`` (or alone, by ``make handoff-check``) the LEF and Liberty of each
+corner are read on a stub top that places the block, and the setup and hold arcs of
+``fetch_pc[0]`` and ``store0_line[0]`` and the clock-to-output of ``bundle_data[0]`` and
+``apb_prdata[0]`` are compared with the block's own timing on its database and SPEF. They must
+agree within 2 ps. The abstract itself is written only when no shape of the block lies in an M7
+opening and every M9 strap stands under a pad column of its rail. ``make handoff-check-case``
+shows both checks failing, on an SS model with one setup arc moved by 50 ps and on a database
+with a VDD shape added in the first channel.

@@ -19,6 +19,7 @@ LATER = [
     ("early", ["signoff", "run", CONFIG, "--early", PLACED, "-j", "4", "--out", "build/signoff/ci-early"]),
     ("floorplan", ["make", "check-floorplan"]),
     ("xprop", [sys.executable, "scripts/check_xprop.py", SYNTH, "--work", "build/ci/xprop"]),
+    ("eco-checks", ["make", "test-eco-checks"]),
 ]
 VERDICT_PASSES = {"function": ("SIGNOFF PARTIAL", "SIGNOFF PASS"), "early": ("SIGNOFF PARTIAL", "SIGNOFF PASS")}
 

@@ -1,0 +1,120 @@
+# Kit-update ECO of the frozen grimma_tc, in build/grimma_tc_eco
+
+ECO_BUILD := build/grimma_tc_eco
+ECO_STAMPS := $(ECO_BUILD)/stamps
+ECO_START := build/grimma_tc/6_final.odb
+KIT_DIR ?= build/kit
+ECO_KIT = $(KIT_DIR)/kit_update.txt $(KIT_DIR)/banned_cells.txt $(KIT_DIR)/setRC.tcl \
+	$(KIT_DIR)/rcx_patterns.rules $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+ECO_SCRIPTS = flow/setup.tcl flow/report.tcl eco/setup.tcl eco/kit.tcl
+ECO_SDC = constraints/func.sdc constraints/shift.sdc constraints/common.sdc
+ECO_ENV = BUILD_DIR=$(ECO_BUILD) KIT_DIR=$(KIT_DIR)
+
+.PHONY: kit-eco eco-start eco-signoff
+
+define eco_stamp
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Extraction with the updated rules, then the figures of each mode
+define eco_figures
+	$(ECO_ENV) EXTRACT_STAGE=$(1) $(OPENROAD_RUN) eco/extract.tcl > $(ECO_BUILD)/$(1)_extract.log 2>&1 \
+		|| { tail -n 20 $(ECO_BUILD)/$(1)_extract.log; exit 1; }
+	for mode in func shift; do \
+		$(ECO_ENV) FIGURES_STAGE=$(1) ECO_MODE=$$mode $(OPENROAD_RUN) eco/figures.tcl > $(ECO_BUILD)/$(1)_$$mode.log 2>&1 \
+			|| { tail -n 20 $(ECO_BUILD)/$(1)_$$mode.log; exit 1; }; \
+	done
+	cat $(ECO_BUILD)/$(1).banned.txt $(ECO_BUILD)/$(1).func.txt $(ECO_BUILD)/$(1).shift.txt > $(ECO_BUILD)/$(1).figures.txt
+endef
+
+# The kit's other files come with its summary
+$(filter-out $(KIT_DIR)/kit_update.txt,$(ECO_KIT)): $(KIT_DIR)/kit_update.txt ;
+
+$(ECO_STAMPS)/start: $(ECO_START) $(ECO_KIT) $(ECO_SCRIPTS) eco/extract.tcl eco/figures.tcl $(ECO_SDC) FORCE
+	$(eco_stamp)
+
+$(ECO_STAMPS)/repair: $(ECO_BUILD)/7_0_start.odb $(ECO_BUILD)/7_0_start.spef $(ECO_KIT) $(ECO_SCRIPTS) \
+		eco/eco.tcl flow/eco_nets.tcl flow/eco_route.tcl $(ECO_SDC) FORCE
+	$(eco_stamp)
+
+$(ECO_STAMPS)/final: $(ECO_BUILD)/7_1_eco.odb $(ECO_KIT) $(ECO_SCRIPTS) eco/finish.tcl eco/extract.tcl \
+		eco/figures.tcl $(ECO_SDC) FORCE
+	$(eco_stamp)
+
+# The frozen database under the updated kit, before any repair
+eco-start: $(ECO_BUILD)/7_0_start.figures.txt
+$(ECO_BUILD)/7_0_start.figures.txt: $(ECO_STAMPS)/start
+	cp $(ECO_START) $(ECO_BUILD)/7_0_start.odb
+	$(call eco_figures,7_0_start)
+	@cat $@
+$(ECO_BUILD)/7_0_start.odb $(ECO_BUILD)/7_0_start.spef: $(ECO_BUILD)/7_0_start.figures.txt ;
+
+# Swaps and repair, then routing of the changes over the standing wires. A
+# pin left without access (DRT-1231) adds the nets around it to the next of
+# three attempts, as in the frozen eco stage. The ECO routes no other nets,
+# so it stops where all three fail.
+ECO_ROUTE_ATTEMPTS := 1 2 3
+$(ECO_BUILD)/7_1_eco.odb: $(ECO_STAMPS)/repair
+	$(ECO_ENV) $(TIME) -o $(ECO_BUILD)/7_1_eco.time $(OPENROAD_RUN) eco/eco.tcl > $(ECO_BUILD)/7_1_eco.log 2>&1 \
+		|| { tail -n 20 $(ECO_BUILD)/7_1_eco.log; exit 1; }
+	@rm -f $@ $(ECO_BUILD)/7_1_eco.blocked
+	@for attempt in $(ECO_ROUTE_ATTEMPTS); do \
+		log=$(ECO_BUILD)/7_1_eco_changes_$$attempt.log; \
+		if $(ECO_ENV) ECO_STAGE=7_1_eco ECO_ROUTE=changes $(TIME) -o $(ECO_BUILD)/7_1_eco_changes_$$attempt.time \
+			$(OPENROAD_RUN) flow/eco_route.tcl > $$log 2>&1; then break; fi; \
+		pin=$$(grep 'DRT-1231' $$log | grep -o '[^ ]*/[^ ().]*' | head -n 1); \
+		if [ -z "$$pin" ]; then \
+			echo "eco route: attempt $$attempt failed without a blocked pin:"; grep 'ERROR\|^Error' $$log | tail -n 3; exit 1; \
+		fi; \
+		echo "eco route: attempt $$attempt stopped at $$pin without an access point (DRT-1231)"; \
+		echo "$$pin" >> $(ECO_BUILD)/7_1_eco.blocked; \
+	done; \
+	[ -f $@ ] || { echo "eco route: the changes could not be routed over the standing wires"; exit 1; }
+	@cat $(ECO_BUILD)/7_1_eco.repair.txt $(ECO_BUILD)/7_1_eco.time $(ECO_BUILD)/7_1_eco_changes_*.time
+
+# Final database, DEF, netlist and SPEF, and the figures before and after.
+# The rules have one set of coefficients, so the SS and FF parasitics are
+# the same extraction under the names that the hand-off reads.
+$(ECO_BUILD)/6_final.figures.txt: $(ECO_STAMPS)/final
+	$(ECO_ENV) $(OPENROAD_RUN) eco/finish.tcl > $(ECO_BUILD)/6_final.log 2>&1 || { tail -n 20 $(ECO_BUILD)/6_final.log; exit 1; }
+	$(call eco_figures,6_final)
+	cp $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/6_final_ss.spef
+	cp $(ECO_BUILD)/6_final.spef $(ECO_BUILD)/6_final_ff.spef
+	@echo "before the repair"; cat $(ECO_BUILD)/7_0_start.figures.txt; echo "after"; cat $@
+
+# GDS, with the kit's cells as instances. As for the frozen design, the
+# technology file names its LEFs relative to the DEF's folder.
+ECO_LAYOUT_LEFS = $(KIT_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(KIT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+	$(KIT_PLATFORM)/lef/fakeram_256x128.lef $(KIT_PLATFORM)/lef/fakeram_256x64.lef $(KIT_PLATFORM)/lef/fakeram7_256x34.lef
+ECO_CELL_GDS = $(KIT_PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT_PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
+
+$(ECO_BUILD)/klayout.lyt: $(KIT_PLATFORM)/KLayout/asap7.lyt $(KIT_DIR)/lef/asap7_tech_1x_201209.lef
+	@mkdir -p $(@D)
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+		--lef-files $(abspath $(ECO_LAYOUT_LEFS)) --reference-dir $(ECO_BUILD)
+
+kit-eco: $(ECO_BUILD)/6_final.gds
+$(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.figures.txt $(ECO_BUILD)/klayout.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=$(DESIGN) -rd in_def=$(ECO_BUILD)/6_final.def \
+		-rd in_files="$(ECO_CELL_GDS)" -rd seal_file="" -rd out_file=$(ECO_BUILD)/6_final.tmp.gds \
+		-rd tech_file=$(ECO_BUILD)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py > $(ECO_BUILD)/6_final_gds.log 2>&1 \
+		|| { tail -n 20 $(ECO_BUILD)/6_final_gds.log; exit 1; }
+	@if grep -qi '^warning.*via' $(ECO_BUILD)/6_final_gds.log; then grep -i '^warning.*via' $(ECO_BUILD)/6_final_gds.log | head; exit 1; fi
+	@mv $(ECO_BUILD)/6_final.tmp.gds $@
+	@ls -l $@
+
+# Sign-off of the ECO, then the count of banned instances. Both run even
+# when the first fails, and the target fails if either did.
+eco-signoff: kit-eco
+	@status=0; \
+	signoff run signoff/grimma_tc_eco.toml --out build/signoff/grimma_tc_eco -j 8 || status=1; \
+	$(OPENROAD) -python -no_splash -exit eco/check_banned.py $(ECO_BUILD)/6_final.odb \
+		--banned $(KIT_DIR)/banned_cells.txt || status=1; \
+	$(OPENROAD) -python -no_splash -exit scripts/check_targets.py $(ECO_BUILD)/6_final.odb || status=1; \
+	python3 scripts/check_scan.py $(ECO_BUILD)/6_final.v || status=1; \
+	python3 scripts/check_xprop.py $(ECO_BUILD)/6_final.v || status=1; \
+	exit $$status

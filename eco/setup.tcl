@@ -1,0 +1,38 @@
+# Settings of the kit-update ECO: the frozen flow's, then the updated kit
+
+set eco_dir [file dirname [file normalize [info script]]]
+source [file join [file dirname $eco_dir] flow setup.tcl]
+source $flow_dir/report.tcl
+source $eco_dir/kit.tcl
+
+if {![info exists ::env(BUILD_DIR)]} {
+    set build_dir $root_dir/build/grimma_tc_eco
+}
+if {[info exists ::env(ECO_THREADS)]} {
+    set threads $::env(ECO_THREADS)
+}
+file mkdir $build_dir
+
+# Stages: the frozen database as it stands, the repair, and the final views
+set start_stage 7_0_start
+set eco_stage 7_1_eco
+set final_stage 6_final
+
+# Constraints of each mode
+set mode_sdc [dict create func $func_sdc shift $shift_sdc]
+
+# Instances of banned cells, as {cell count ...}
+proc banned_instances {} {
+    set banned {}
+    foreach name [banned_cells] {
+        dict set banned $name 1
+    }
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[dict exists $banned $master]} {
+            dict incr found $master
+        }
+    }
+    return [lsort -stride 2 $found]
+}
