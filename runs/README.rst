@@ -33,6 +33,9 @@ depth-4   41,678 cells    global route         +34.6     0    +14.9   0         
 route-03  40,987 cells    routed, streamed     +21.7     0    -1.1    0         0    44,589   6,546 um2
 cts-02    40,987 cells    clock tree           +25.9     0    +14.9   --        --   44,318   6,518 um2
 route-04  40,987 cells    routed, streamed     +35.1     0    +10.0   0         0    47,483   6,841 um2
+cts-03    40,987 cells    clock tree           +26.0     0    +5.0    --        --   42,013   6,286 um2
+hold-01   40,987 cells    global route         +30.6     0    +13.3   0         --   43,043   6,391 um2
+route-05  40,987 cells    detailed route       -15.9     -31  +7.0    0         0    43,043   6,391 um2
 ========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
 
 Records:
@@ -58,3 +61,9 @@ Records:
 - cts-02-balance.rst: the clock gates, their clustering and latency balancing.
 - route-04-clean.rst: ``make signoff`` from a clean checkout, the eco stage, and SIGNOFF PASS
   (excerpt in route-04-signoff.txt).
+- cts-03-clock-structure.rst: three clock structures against the plan's insertion and
+  skew, and the macros hung one level higher.
+- hold-01-hold-buffers.rst: hold buffers by the endpoints they serve, chains grouped by clock
+  gate and lower hold margins.
+- route-05-clean.rst: the clean-checkout run of the revised flow (in progress: the route-05
+  row gives the routed block's extracted figures before the eco stage).

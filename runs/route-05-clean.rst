@@ -1,0 +1,50 @@
+route-05: clean-checkout run of the revised clock, scan and eco stages
+======================================================================
+
+``make signoff`` in a fresh clone of commit 719217f (frozen RTL 8629706) with an empty build
+folder, eight threads. It carries the gate-grouped scan chains and the macro tap of
+runs/hold-01 and runs/cts-03, the hold margins of 5 ps (clock stage) and 15 ps (global
+routing), and the eco stage that routes only the changed nets and the nets whose wires
+cover them.
+
+Stages
+------
+
+=====================================  ================  ================
+figure                                 route-04          route-05
+=====================================  ================  ================
+placement: setup SS, cells             +38.3, 40,525     +38.3, 40,525
+clock stage: setup SS, hold FF         +25.9, +14.9      +26.0, +5.0
+clock stage: cells                     44,318            42,013
+global route: setup SS, hold FF        +32.6, +13.4      +30.6, +13.3
+global route: cells, overflow          47,476, 0         43,043, 0
+global route: hold buffers             6,332             1,879
+global route: run time                 897 s             699 s
+routed, extracted: setup SS, hold FF   -49.0, +7.7       -15.9, +7.0
+detailed route: run time, peak memory  2,604 s, 23.8 GB  5,256 s, 24.2 GB
+=====================================  ================  ================
+
+The worst routed paths are the same as in route-04: ``u_page_report.candidate_index[0]``
+to ``out_gen[1]`` and ``status_gen[1]`` (-15.9 and -15.2 ps), through the fifth 512-to-1
+generation select. The router's own DRC report was empty.
+
+Eco stage
+---------
+
+Repair on the extracted parasitics changed 19 cells (new, resized or moved) and swapped 3
+in threshold. The nets to route again were the 40 nets on those cells and 635 nets whose
+M1 to M3 wires cover a changed cell or a pin of those nets, 675 in all, and guides were
+cleared on the other 44,426. The first attempt ran the router's full passes over the
+die for 2,946 s (iteration 0 left 1,633 violations, iteration 2 about 500) and then
+stopped with::
+
+    [ERROR DRT-1231] Pin u_generation.g_group\[54\].group_generation\[11\]_reg/SE does not have access point
+
+That SE pin is on ``net9432``, a 73-pin branch of the scan-enable tree that was not among
+the 675 nets, so a rerouted neighbour took its last access point. The second attempt adds
+the 87 nets with wires within a micron of that flop to the list (763 in all) and
+routes again.
+
+Routing a few hundred nets over the standing wires is not quicker here than routing them
+all: the router still visits every tile in each pass, and the listed nets include 22 of
+more than 30 pins whose pins sit all over the die.
