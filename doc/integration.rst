@@ -146,11 +146,12 @@ Scan
 ----
 
 The block has ``SCAN_CHAINS`` = 12 chains with ports ``scan_in[11:0]`` and ``scan_out[11:0]``
-on the south edge. Chains 0 to 10 hold the clk flops and chain 11 the pclk flops, at most about
-700 flops each. The chains are stitched by location after placement, so the RTL ties
-``scan_out`` low and only the hand-off netlist has them connected. In the shift mode
-``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns. Scan data ports have 40% of
-the shift period outside the block.
+on the south edge. Chains 0 to 10 hold the clk flops, 582 or 583 each, and chain 11 the 59 pclk
+flops (run route-05). Each clock gate's flops sit together on one chain, so that a shift rarely
+crosses from one branch of the clock tree into another. The chains are stitched by location
+after placement, so the RTL ties ``scan_out`` low and only the hand-off netlist has them
+connected. In the shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns.
+Scan data ports have 40% of the shift period outside the block.
 
 
 Hand-off views
