@@ -41,9 +41,28 @@ stopped with::
     [ERROR DRT-1231] Pin u_generation.g_group\[54\].group_generation\[11\]_reg/SE does not have access point
 
 That SE pin is on ``net9432``, a 73-pin branch of the scan-enable tree that was not among
-the 675 nets, so a rerouted neighbour took its last access point. The second attempt adds
-the 87 nets with wires within a micron of that flop to the list (763 in all) and
-routes again.
+the 675 nets, so a rerouted neighbour took its last access point. The second attempt added
+the 87 nets with wires within a micron of that flop (763 nets in all). It passed the point
+where the first one stopped, but its violations stalled over the standing wires:
+
+=========  ==========
+iteration  violations
+=========  ==========
+0          3,968
+1          576
+2          493
+3          461
+4          460
+=========  ==========
+
+The remaining violations lie between listed nets and wires that the router may not move,
+so the later iterations, at about four minutes each up to the 30th, could not clear them.
+We stopped the attempt in its fifth iteration (after about 50 minutes), and the stage fell
+back, as written, to routing every signal net again on the repaired database's guides,
+with the reason printed::
+
+    eco route: attempt 2 failed without a blocked pin:
+    eco route: the changes could not be routed over the standing wires; every signal net is routed again
 
 Routing a few hundred nets over the standing wires is not quicker here than routing them
 all: the router still visits every tile in each pass, and the listed nets include 22 of
