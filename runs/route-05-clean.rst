@@ -67,3 +67,11 @@ with the reason printed::
 Routing a few hundred nets over the standing wires is not quicker here than routing them
 all: the router still visits every tile in each pass, and the listed nets include 22 of
 more than 30 pins whose pins sit all over the die.
+
+Abstract on the routed block
+----------------------------
+
+flow/abstract.py wrote the processor top's abstract from route-05's routed database
+(5_route.odb). Its own checks passed: no shape of the block lies in an M7 opening, and each
+M9 strap stands under a pad column of its rail. It has 912 signal pins, three VDD and three
+VSS straps, and 27 M7 openings over 851 of the 2,579 tracks.
