@@ -35,7 +35,7 @@ cts-02    40,987 cells    clock tree           +25.9     0    +14.9   --        
 route-04  40,987 cells    routed, streamed     +35.1     0    +10.0   0         0    47,483   6,841 um2
 cts-03    40,987 cells    clock tree           +26.0     0    +5.0    --        --   42,013   6,286 um2
 hold-01   40,987 cells    global route         +30.6     0    +13.3   0         --   43,043   6,391 um2
-route-05  40,987 cells    detailed route       -15.9     -31  +7.0    0         0    43,043   6,391 um2
+route-05  40,987 cells    routed, streamed     +34.2     0    +10.2   0         0    43,060   6,393 um2
 ========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
 
 Records:
@@ -65,5 +65,5 @@ Records:
   skew, and the macros hung one level higher.
 - hold-01-hold-buffers.rst: hold buffers by the endpoints they serve, chains grouped by clock
   gate and lower hold margins.
-- route-05-clean.rst: the clean-checkout run of the revised flow (in progress: the route-05
-  row gives the routed block's extracted figures before the eco stage).
+- route-05-clean.rst: the clean-checkout run of the revised flow, the eco stage's routing
+  of the changes and its fallback, and SIGNOFF FAIL on one clock pin's slew and the record.

@@ -75,3 +75,46 @@ flow/abstract.py wrote the processor top's abstract from route-05's routed datab
 (5_route.odb). Its own checks passed: no shape of the block lies in an M7 opening, and each
 M9 strap stands under a pad column of its rail. It has 912 signal pins, three VDD and three
 VSS straps, and 27 M7 openings over 851 of the 2,579 tracks.
+
+Full reroute and sign-off
+-------------------------
+
+The full reroute on the repaired database's guides took 4,748 s at 23.0 GB and ended with
+no violation. On its fresh extraction the block had +34.2 ps of setup at SS and +10.1 ps of
+hold at FF, with 43,060 cells. The final stage then wrote its own parasitics, and the
+sign-off command ended::
+
+    FAIL  clocks       14 of 16 items passed, 992 s
+            fail slew/func/TT: 62.031 ps (at most 60), u_counters.event_reg[5]_reg/CLK; 1 of 6464 pins over
+            fail slew/shift/TT: 62.031 ps (at most 60), u_counters.event_reg[5]_reg/CLK; 1 of 6464 pins over
+    FAIL  record       21 of 22 items passed, 0 s
+            fail cell_area_um2: 6393.2, recorded as 6841.1 (within 137)
+    SIGNOFF FAIL grimma_tc (not signed off): 27 passed; failed: clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+One register's clock pin has 62.0 ps of slew at TT against sign-off's 60 ps. Its leaf was
+not traced in this session. The record check fails because the cell area moved 6.5% from
+route-04's recorded figure; a run with ``--record`` renews it, and was not made. Every other
+check passed: slack in both modes at every corner, LVS, DRC, routing, IR drop, power,
+equivalence and mutants (with the survivor of the plan's Verification section).
+
+=========================================  ==============  ==============
+sign-off figure                            route-04        route-05
+=========================================  ==============  ==============
+worst setup slack, SS                      +35.1 ps        +34.2 ps
+worst hold slack, FF (both modes)          +10.0 ps        +10.2 ps
+port skew                                  32 ps           46.7 ps
+clock latency, clock skew (sign-off)       370 ps, 59 ps   371 ps, 68 ps
+static IR drop                             1.92%           1.92%
+power at the workload                      94.35 mW        94.30 mW
+cells (final)                              47,483          43,060
+cell area                                  6,841.1 um2     6,393.2 um2
+wire length                                557,221 um      560,073 um
+=========================================  ==============  ==============
+
+The project's own checks: check_floorplan passed, check_scan flushed all 12 chains (582 or
+583 flops on the clk chains, 59 on the pclk chain), and check_targets missed only the clock
+tree. On the final extraction the clk registers average 395.9 ps at SS (372.3 to 445.5 ps,
+a spread of 73.2 ps) and 247.4 ps at FF (spread 52.8 ps). The placement estimate at the
+clock stage had given 419.8 ps and 69.1 ps at SS, so the extracted mean is 24 ps lower and
+the spread 4 ps wider. The four-state check's outcome is in the run's log, which ended
+after this record was written.
