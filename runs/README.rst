@@ -67,3 +67,5 @@ Records:
   gate and lower hold margins.
 - route-05-clean.rst: the clean-checkout run of the revised flow, the eco stage's routing
   of the changes and its fallback, and SIGNOFF FAIL on one clock pin's slew and the record.
+- eco-01-kit-update.rst: the kit-update ECO on route-05, timed under the updated kit
+  before repair, and the repair's estimates (stopped while routing the changes).
