@@ -122,7 +122,7 @@ $(STAMPS)/route: $(BUILD)/5_1_grt.odb flow/setup.tcl flow/report.tcl flow/route.
 $(STAMPS)/route_extract: $(BUILD)/5_route.odb flow/setup.tcl flow/report.tcl flow/extract.tcl $(SDC) FORCE
 	$(stamp)
 
-$(STAMPS)/eco: $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/setup.tcl flow/report.tcl flow/eco.tcl flow/eco_nets.tcl flow/eco_route.tcl $(SDC) FORCE
+$(STAMPS)/eco: $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/setup.tcl flow/report.tcl flow/eco.tcl flow/eco_nets.tcl flow/eco_repair.tcl flow/eco_route.tcl $(SDC) FORCE
 	$(stamp)
 
 $(STAMPS)/final: $(BUILD)/5_3_eco.odb flow/setup.tcl flow/report.tcl flow/finish.tcl flow/extract.tcl FORCE
@@ -157,27 +157,30 @@ $(BUILD)/5_route.spef: $(STAMPS)/route_extract
 
 # Repair on the extracted parasitics, then routing of the changes over the
 # standing wires. A pin left without access (DRT-1231) adds the nets around
-# it to the next of three attempts. Where they all fail, every signal net is
-# routed again, and the reason is printed. A fresh extraction gives the
-# stage's figures.
-ECO_ATTEMPTS := 1 2 3
+# it to the next attempt. Where they all fail, every signal net is routed
+# again, and the reason is printed. route-05's second attempt stalled at 460
+# violations after 3,810 s, so one attempt is made before the fallback. The
+# repair tries threshold swaps first, which need no routing. A fresh
+# extraction gives the stage's figures.
+# $(call eco_route,stage,build folder,environment)
+ECO_ATTEMPTS := 1
 define eco_route
-	@rm -f $(BUILD)/$(1).odb $(BUILD)/$(1).blocked
+	@rm -f $(2)/$(1).odb $(2)/$(1).blocked
 	@routed=0; for attempt in $(ECO_ATTEMPTS); do \
-		log=$(BUILD)/$(1)_changes_$$attempt.log; \
-		if BUILD_DIR=$(BUILD) ECO_STAGE=$(1) ECO_ROUTE=changes $(TIME) -o $(BUILD)/$(1)_changes_$$attempt.time \
+		log=$(2)/$(1)_changes_$$attempt.log; \
+		if $(3) BUILD_DIR=$(2) ECO_STAGE=$(1) ECO_ROUTE=changes $(TIME) -o $(2)/$(1)_changes_$$attempt.time \
 			$(OPENROAD_RUN) flow/eco_route.tcl > $$log 2>&1; then routed=1; break; fi; \
 		pin=$$(grep 'DRT-1231' $$log | grep -o '[^ ]*/[^ ().]*' | head -n 1); \
 		if [ -z "$$pin" ]; then \
 			echo "eco route: attempt $$attempt failed without a blocked pin:"; grep 'ERROR\|^Error' $$log | tail -n 3; break; \
 		fi; \
 		echo "eco route: attempt $$attempt stopped at $$pin without an access point (DRT-1231)"; \
-		echo "$$pin" >> $(BUILD)/$(1).blocked; \
+		echo "$$pin" >> $(2)/$(1).blocked; \
 	done; \
 	if [ $$routed = 0 ]; then \
 		echo "eco route: the changes could not be routed over the standing wires; every signal net is routed again"; \
-		BUILD_DIR=$(BUILD) ECO_STAGE=$(1) ECO_ROUTE=all $(TIME) -o $(BUILD)/$(1)_all.time $(OPENROAD_RUN) flow/eco_route.tcl \
-			> $(BUILD)/$(1)_all.log 2>&1 || { tail -n 20 $(BUILD)/$(1)_all.log; exit 1; }; \
+		$(3) BUILD_DIR=$(2) ECO_STAGE=$(1) ECO_ROUTE=all $(TIME) -o $(2)/$(1)_all.time $(OPENROAD_RUN) flow/eco_route.tcl \
+			> $(2)/$(1)_all.log 2>&1 || { tail -n 20 $(2)/$(1)_all.log; exit 1; }; \
 	fi
 endef
 
@@ -185,7 +188,7 @@ eco: $(BUILD)/5_3_eco.odb
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
 	$(TIME) -o $(BUILD)/5_3_eco.time $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/5_3_eco.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/5_3_eco.log; exit 1; }
-	$(call eco_route,5_3_eco)
+	$(call eco_route,5_3_eco,$(BUILD),)
 	EXTRACT_STAGE=5_3_eco $(OPENROAD_RUN) flow/extract.tcl > $(BUILD)/5_3_eco_extract.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/5_3_eco_extract.log; exit 1; }
 	@grep '^ECO' $(BUILD)/5_3_eco.log; cat $(BUILD)/5_3_eco.extracted.txt $(BUILD)/5_3_eco.time
@@ -324,13 +327,17 @@ handoff-check-case:
 	@echo "handoff-check-case: the abstract refuses the shape in the channel, as it must"
 
 SIGNOFF_OUT := build/signoff/$(DESIGN)
+# --record renews runs/signoff.csv from a run whose figures moved; --release
+# applies the release bars. Both are given on make's command line.
+SIGNOFF_FLAGS ?=
+export SIGNOFF_FLAGS
 
 # Sign-off of the whole flow, then the project's own checks, then the
 # kit-update ECO and its sign-off. Every check runs even when an earlier one
 # fails, and the target fails if any did.
 signoff: final
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(THREADS) || status=1; \
+	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(BUILD)/3_place.odb || status=1; \
 	$(OPENROAD) -python -no_splash -exit scripts/check_targets.py $(BUILD)/6_final.odb || status=1; \
 	python3 scripts/check_scan.py $(BUILD)/6_final.v || status=1; \

@@ -36,7 +36,7 @@ $(ECO_STAMPS)/start: $(ECO_START) $(ECO_KIT) $(ECO_SCRIPTS) eco/extract.tcl eco/
 	$(eco_stamp)
 
 $(ECO_STAMPS)/repair: $(ECO_BUILD)/7_0_start.odb $(ECO_BUILD)/7_0_start.spef $(ECO_KIT) $(ECO_SCRIPTS) \
-		eco/eco.tcl flow/eco_nets.tcl flow/eco_route.tcl $(ECO_SDC) FORCE
+		eco/eco.tcl flow/eco_nets.tcl flow/eco_repair.tcl flow/eco_route.tcl $(ECO_SDC) FORCE
 	$(eco_stamp)
 
 $(ECO_STAMPS)/final: $(ECO_BUILD)/7_1_eco.odb $(ECO_KIT) $(ECO_SCRIPTS) eco/finish.tcl eco/extract.tcl \
@@ -51,28 +51,16 @@ $(ECO_BUILD)/7_0_start.figures.txt: $(ECO_STAMPS)/start
 	@cat $@
 $(ECO_BUILD)/7_0_start.odb $(ECO_BUILD)/7_0_start.spef: $(ECO_BUILD)/7_0_start.figures.txt ;
 
-# Swaps and repair, then routing of the changes over the standing wires. A
-# pin left without access (DRT-1231) adds the nets around it to the next of
-# three attempts, as in the frozen eco stage. The ECO routes no other nets,
-# so it stops where all three fail.
-ECO_ROUTE_ATTEMPTS := 1 2 3
+# Swaps and repair, then routing of the changes over the standing wires, as
+# in the frozen eco stage: threshold swaps first, which need no routing, then
+# one attempt at the changed nets, and every signal net again only where
+# that fails, with the reason printed.
 $(ECO_BUILD)/7_1_eco.odb: $(ECO_STAMPS)/repair
 	$(ECO_ENV) $(TIME) -o $(ECO_BUILD)/7_1_eco.time $(OPENROAD_RUN) eco/eco.tcl > $(ECO_BUILD)/7_1_eco.log 2>&1 \
 		|| { tail -n 20 $(ECO_BUILD)/7_1_eco.log; exit 1; }
-	@rm -f $@ $(ECO_BUILD)/7_1_eco.blocked
-	@for attempt in $(ECO_ROUTE_ATTEMPTS); do \
-		log=$(ECO_BUILD)/7_1_eco_changes_$$attempt.log; \
-		if $(ECO_ENV) ECO_STAGE=7_1_eco ECO_ROUTE=changes $(TIME) -o $(ECO_BUILD)/7_1_eco_changes_$$attempt.time \
-			$(OPENROAD_RUN) flow/eco_route.tcl > $$log 2>&1; then break; fi; \
-		pin=$$(grep 'DRT-1231' $$log | grep -o '[^ ]*/[^ ().]*' | head -n 1); \
-		if [ -z "$$pin" ]; then \
-			echo "eco route: attempt $$attempt failed without a blocked pin:"; grep 'ERROR\|^Error' $$log | tail -n 3; exit 1; \
-		fi; \
-		echo "eco route: attempt $$attempt stopped at $$pin without an access point (DRT-1231)"; \
-		echo "$$pin" >> $(ECO_BUILD)/7_1_eco.blocked; \
-	done; \
-	[ -f $@ ] || { echo "eco route: the changes could not be routed over the standing wires"; exit 1; }
-	@cat $(ECO_BUILD)/7_1_eco.repair.txt $(ECO_BUILD)/7_1_eco.time $(ECO_BUILD)/7_1_eco_changes_*.time
+	$(call eco_route,7_1_eco,$(ECO_BUILD),KIT_DIR=$(KIT_DIR))
+	@cat $(ECO_BUILD)/7_1_eco.repair.txt $(ECO_BUILD)/7_1_eco.time
+	@cat $(ECO_BUILD)/7_1_eco_changes_*.time $(ECO_BUILD)/7_1_eco_all.time 2>/dev/null || true
 
 # Final database, DEF, netlist and SPEF, and the figures before and after.
 # The rules have one set of coefficients, so the SS and FF parasitics are
@@ -111,7 +99,7 @@ $(ECO_BUILD)/6_final.gds: $(ECO_BUILD)/6_final.figures.txt $(ECO_BUILD)/klayout.
 # when the first fails, and the target fails if either did.
 eco-signoff: kit-eco
 	@status=0; \
-	signoff run signoff/grimma_tc_eco.toml --out build/signoff/grimma_tc_eco -j 8 || status=1; \
+	signoff run signoff/grimma_tc_eco.toml --out build/signoff/grimma_tc_eco -j 8 $(SIGNOFF_FLAGS) || status=1; \
 	$(OPENROAD) -python -no_splash -exit eco/check_banned.py $(ECO_BUILD)/6_final.odb \
 		--banned $(KIT_DIR)/banned_cells.txt || status=1; \
 	$(OPENROAD) -python -no_splash -exit scripts/check_targets.py $(ECO_BUILD)/6_final.odb || status=1; \

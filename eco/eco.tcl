@@ -156,18 +156,40 @@ dict for {old entry} [lsort -stride 2 $swaps] {
 puts [join $swap_lines \n]
 step_done "swaps of banned cells"
 
-# Slew and capacitance with a small margin, since the parasitics are the
-# extracted ones. Setup keeps the margin of the frozen eco stage. Hold keeps
-# 10 ps, so that at least 6 ps remain at sign-off's extraction.
+# Setup keeps 5 ps and hold 7 ps at the extraction with the updated rules,
+# which sign-off repeats: hold slack read 0.1 ps under sign-off's in the
+# frozen eco stage of route-05, and sign-off asks for 6 ps at FF.
 set slew_margin_pct 5
-set setup_margin_ps 32
-set hold_margin_ps 10
-repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
-step_done "electrical repair"
-repair_timing -setup -setup_margin $setup_margin_ps
-step_done "setup repair"
-repair_timing -hold -hold_margin $hold_margin_ps
-step_done "hold repair"
+set setup_margin_ps 5
+set hold_margin_ps 7
+
+# First round: threshold swaps only, which keep every wire
+# (flow/eco_repair.tcl). Only cells that the kit allows and repair may use
+# are taken.
+source $flow_dir/eco_repair.tcl
+set metal_free [metal_free_repair $setup_margin_ps allowed]
+set metal_free_lines {}
+dict for {key value} $metal_free {
+    lappend metal_free_lines [format "ECO threshold round %-18s %s" $key $value]
+}
+puts [join $metal_free_lines \n]
+step_done "threshold round"
+
+# Second round, only for what the first left: buffers and sizes, whose nets
+# the router must take up. Slew and capacitance keep a small margin here,
+# since the parasitics are the extracted ones.
+if {[dict get $metal_free electrical_after] > 0} {
+    repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
+    step_done "electrical repair"
+}
+if {[dict get $metal_free setup_ss] < $setup_margin_ps} {
+    repair_timing -setup -setup_margin $setup_margin_ps
+    step_done "setup repair"
+}
+if {[dict get $metal_free hold_ff] < $hold_margin_ps} {
+    repair_timing -hold -hold_margin $hold_margin_ps
+    step_done "hold repair"
+}
 
 # A threshold swap keeps the cell's footprint and pins, so it needs no new
 # wires; only new and resized cells move, and the rest is locked while they
@@ -253,7 +275,7 @@ dict for {name net} $touched {
 }
 
 # Figures of the repair, with the estimated parasitics of the changed nets
-set lines $swap_lines
+set lines [concat $swap_lines $metal_free_lines]
 dict for {kind count} $counts {
     lappend lines [format "ECO cells %-26s %10d" $kind $count]
 }

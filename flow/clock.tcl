@@ -86,6 +86,71 @@ clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer \
     -macro_clustering_size 10 -macro_clustering_max_diameter 60
 step_done "clock tree"
 
+# Registers on branch nets
+# The tree builder can leave a register on a net that otherwise drives tree
+# buffers. In route-05, u_counters.event_reg[5] hung on a level-four net
+# 44 um from its driver, with 13 leaf buffers as the other loads, and its
+# clock pin read 62.0 ps of slew at TT against sign-off's 60 ps; the SL twin
+# of that driver still left 60.1 ps, since the wire sets it. Each such
+# register moves to the output net of the nearest leaf buffer on its net,
+# which is where the tree builder puts every other register; the balancing
+# below then treats it with that leaf.
+proc clock_pin_of_register {iterm} {
+    set master [[$iterm getInst] getMaster]
+    return [expr {[$master isSequential] && ![string match ICG* [$master getName]]
+        && [[$iterm getMTerm] getName] eq "CLK"}]
+}
+proc drives_register_clocks {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] eq "INPUT" && [clock_pin_of_register $iterm]} {
+            return 1
+        }
+    }
+    return 0
+}
+set moved_registers 0
+foreach net [$block getNets] {
+    set leaves {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [drives_register_clocks $output]} {
+                lappend leaves $inst
+            }
+        } elseif {[clock_pin_of_register $iterm]} {
+            lappend registers $iterm
+        }
+    }
+    if {![llength $leaves] || ![llength $registers]} {
+        continue
+    }
+    foreach iterm $registers {
+        lassign [[$iterm getInst] getLocation] x y
+        set nearest NULL
+        set best inf
+        foreach leaf $leaves {
+            lassign [$leaf getLocation] leaf_x leaf_y
+            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$distance < $best} {
+                set best $distance
+                set nearest $leaf
+            }
+        }
+        set target [[$nearest findITerm Y] getNet]
+        $iterm disconnect
+        $iterm connect $target
+        puts [format "Register %s moved from branch net %s to leaf net %s (%.1f um from its buffer)" \
+            [[$iterm getInst] getName] [$net getName] [$target getName] [expr {$best / double([$block getDbUnitsPerMicron])}]]
+        incr moved_registers
+    }
+}
+puts "Registers moved from branch nets to leaf nets: $moved_registers"
+
 # Leaf nets below a clock net: nets reached through buffers only that clock
 # at least one flop
 proc tree_leaf_nets {net} {

@@ -41,19 +41,41 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
-# Slew and capacitance with a small margin, since the parasitics are the
-# extracted ones. Setup is brought to the 30 ps that the kit-update ECO needs
-# at SS, and hold keeps 10 ps for the difference between this extraction and
-# sign-off's.
+# Setup is brought to the 32 ps that the kit-update ECO was given at SS
+# (the eco-01 record measured 25.5 ps lost to the updated kit). Hold keeps
+# 7 ps: sign-off asks for 6 ps at FF, and this extraction read 0.1 ps under
+# sign-off's in route-05 (+10.1 against +10.2).
 set slew_margin_pct 5
 set setup_margin_ps 32
-set hold_margin_ps 10
-repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
-step_done "electrical repair"
-repair_timing -setup -setup_margin $setup_margin_ps
-step_done "setup repair"
-repair_timing -hold -hold_margin $hold_margin_ps
-step_done "hold repair"
+set hold_margin_ps 7
+
+# First round: threshold swaps only, which keep every wire (flow/eco_repair.tcl)
+source $flow_dir/eco_repair.tcl
+proc repair_may_use {name} {
+    set cells [get_lib_cells -quiet $name]
+    return [expr {[llength $cells] && ![get_property [lindex $cells 0] dont_use]}]
+}
+set metal_free [metal_free_repair $setup_margin_ps repair_may_use]
+dict for {key value} $metal_free {
+    puts [format "ECO threshold round: %-18s %s" $key $value]
+}
+step_done "threshold round"
+
+# Second round, only for what the first left: buffers and sizes, whose
+# nets the router must take up. Slew and capacitance keep a small margin
+# here, since the parasitics are the extracted ones.
+if {[dict get $metal_free electrical_after] > 0} {
+    repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
+    step_done "electrical repair"
+}
+if {[dict get $metal_free setup_ss] < $setup_margin_ps} {
+    repair_timing -setup -setup_margin $setup_margin_ps
+    step_done "setup repair"
+}
+if {[dict get $metal_free hold_ff] < $hold_margin_ps} {
+    repair_timing -hold -hold_margin $hold_margin_ps
+    step_done "hold repair"
+}
 
 # A threshold swap keeps the cell's footprint and pins, so it needs no new
 # wires; only new and resized cells move, and the rest is locked while they
