@@ -220,6 +220,7 @@ check_placement
 # does not route, and a pin whose access points those wires cover stops it
 # (DRT-1231).
 set counts {new 0 resized 0 moved 0 swapped 0 removed 0}
+set swapped_insts {}
 set touched {}
 set boxes {}
 foreach inst [$block getInsts] {
@@ -235,6 +236,7 @@ foreach inst [$block getInsts] {
         if {$same_place && $same_footprint} {
             if {[lindex $before 0] ne $master_name} {
                 dict incr counts swapped
+                lappend swapped_insts $inst
             }
             continue
         }
@@ -267,6 +269,30 @@ dict for {name entry} $placed {
         dict incr counts removed
     }
 }
+# The repair's own session takes the wires off every net on a changed or
+# swapped cell: the resizer's parasitics and the end of the incremental
+# global route both route such nets again as dirty nets. So with threshold
+# swaps alone, this session writes the swaps to a list, and the routing step
+# applies them to the frozen database itself, in a session without the
+# global router, where every wire stays. With new, resized or moved cells,
+# the nets on swapped cells are routed again too.
+set physical [expr {[dict get $counts new] + [dict get $counts resized] + [dict get $counts moved] + [dict get $counts removed]}]
+set swaps_file [open $prefix.swaps w]
+if {$physical} {
+    foreach inst $swapped_insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+} else {
+    foreach inst $swapped_insts {
+        puts $swaps_file [list [$inst getName] [[$inst getMaster] getName]]
+    }
+}
+close $swaps_file
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -290,11 +316,17 @@ puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
 
-global_route -end_incremental -congestion_report_file $prefix.congestion.rpt
+if {$physical} {
+    global_route -end_incremental -congestion_report_file $prefix.congestion.rpt
+}
 step_done "global route of the changes"
 
 # The nets to route again, for the routing step
 set nets_file [open $prefix.nets w]
 puts $nets_file [join [dict keys $touched] \n]
 close $nets_file
-write_stage_db ${prefix}_repaired
+if {$physical} {
+    write_stage_db ${prefix}_repaired
+} else {
+    file copy -force $build_dir/$start_stage.odb ${prefix}_repaired.odb
+}

@@ -107,6 +107,7 @@ check_placement
 # (DRT-1231).
 set changed_cells 0
 set swapped_cells 0
+set swapped_insts {}
 set touched {}
 set boxes {}
 foreach inst [$block getInsts] {
@@ -121,6 +122,7 @@ foreach inst [$block getInsts] {
             }
             if {[footprint [lindex $before 0]] eq [footprint $master_name]} {
                 incr swapped_cells
+                lappend swapped_insts $inst
                 continue
             }
         }
@@ -154,6 +156,31 @@ dict for {name entry} $placed {
         incr removed_cells
     }
 }
+# The repair's own session takes the wires off every net on a changed or
+# swapped cell: the resizer's parasitics and the end of the incremental
+# global route both route such nets again as dirty nets. So with threshold
+# swaps alone, this session writes the swaps to a list, and the routing step
+# applies them to the routed database itself, in a session without the
+# global router, where every wire stays (19 nets of route-05's database lost
+# theirs otherwise). With new, resized or moved cells, the nets on swapped
+# cells are routed again too.
+set physical [expr {$changed_cells || $removed_cells}]
+set swaps_file [open $prefix.swaps w]
+if {$physical} {
+    foreach inst $swapped_insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+} else {
+    foreach inst $swapped_insts {
+        puts $swaps_file [list [$inst getName] [[$inst getMaster] getName]]
+    }
+}
+close $swaps_file
 dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -161,11 +188,17 @@ dict for {name net} $touched {
     }
 }
 puts "ECO: $changed_cells cells new, resized or moved, $swapped_cells swapped in threshold, $removed_cells removed, [dict size $touched] nets to route again ($crossing of them only for their wires over a changed cell or pin)"
-global_route -end_incremental -congestion_report_file $prefix.congestion.rpt
+if {$physical} {
+    global_route -end_incremental -congestion_report_file $prefix.congestion.rpt
+}
 step_done "global route of the changes"
 
 # The nets to route again, for the routing step
 set nets_file [open $prefix.nets w]
 puts $nets_file [join [dict keys $touched] \n]
 close $nets_file
-write_stage_db $build_dir/5_3_eco_repaired
+if {$physical} {
+    write_stage_db $build_dir/5_3_eco_repaired
+} else {
+    file copy -force $build_dir/5_route.odb $build_dir/5_3_eco_repaired.odb
+}

@@ -18,6 +18,27 @@ set prefix $build_dir/$stage
 read_db ${prefix}_repaired.odb
 set block [ord::get_db_block]
 
+# Threshold swaps that the repair listed alone: applied here, in a session
+# without the global router, so that every wire stays
+set swapped 0
+if {[file exists $prefix.swaps]} {
+    set swaps_file [open $prefix.swaps]
+    foreach line [split [string trim [read $swaps_file]] \n] {
+        if {$line eq ""} {
+            continue
+        }
+        lassign $line inst_name master_name
+        set inst [$block findInst $inst_name]
+        set master [[ord::get_db] findMaster $master_name]
+        if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+            error "ECO route: the swap of $inst_name to $master_name failed"
+        }
+        incr swapped
+    }
+    close $swaps_file
+}
+puts "ECO route: $swapped threshold swaps applied to the routed database"
+
 set listed {}
 set nets_file [open $prefix.nets]
 foreach name [split [string trim [read $nets_file]] \n] {
@@ -81,6 +102,23 @@ if {[dict size $listed] || $mode eq "all"} {
         error "detailed routing ($mode) left violations: see $prefix.$mode.drc.rpt"
     }
 }
+
+# Every signal net with two or more pins must have wires now: a net that
+# lost them (the incremental global route takes them off the nets of every
+# cell that changed, threshold swaps included) would be open in the layout.
+set open_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [$net getWire] eq "NULL"} {
+        lappend open_nets [$net getName]
+    }
+}
+if {[llength $open_nets]} {
+    error "ECO route: [llength $open_nets] signal nets have no wires, for example [lrange $open_nets 0 4]"
+}
+puts "ECO route: every signal net with two or more pins has wires"
 
 filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 check_placement
