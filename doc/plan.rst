@@ -545,19 +545,27 @@ balances latency after the tree is built. Each register's balancing point is the
 above it or, without one, the leaf buffer that drives it. A point whose registers arrive early
 on average gets buffers ahead of its clock pin until its mean is within 10 ps of the arrival
 that three quarters of the clock's registers reach. The runs record *cts-02* gives the trials
-behind these settings.
+behind these settings. Before balancing, a register that the tree builder left on a net that
+otherwise drives tree buffers moves to the nearest leaf buffer's net: the one such register in
+route-05 hung 44 um from its driver and had 62 ps of clock slew at TT against 60 ps.
 
 
 Timing closure
 --------------
 
 Timing repair runs after the tree and after global routing, at SS and FF together, with 30 ps
-of setup margin and 25 ps of hold margin at global routing. The eco stage then works on the
-routed database. It extracts the routed wires with the platform's rules, repairs slew and
-capacitance, setup to 32 ps at SS and hold to 10 ps on those parasitics, legalizes only the new
-and resized cells, and routes again only the nets that they touch or whose pins span them. The
-final database, GDS and sign-off come from that stage.
-
+of setup margin, and hold margins of 5 ps after the tree and 15 ps at global routing. The eco
+stage then works on the routed database, on the routed wires extracted with the platform's
+rules. It first changes only thresholds, since an L cell and its SL twin have the same
+footprint and pins and so need no new wire: setup is repaired to 32 ps at SS by the resizer's
+threshold move alone, and a net over a slew or capacitance limit gets the SL twin of its
+driver. Whatever that leaves (slew or capacitance, setup under 32 ps, or hold under 7 ps at
+FF) is repaired with buffers and sizes, only the new and resized cells are legalized, and the
+nets on them and the nets whose M1 to M3 wires cover them are routed again, with every signal
+net routed again as the fallback. Threshold swaps alone are applied to the routed database in
+the routing step's own session, since the repair session's global router would route the
+swapped cells' nets again and take their wires off, and that step fails if any signal net is
+left without wires. The final database, GDS and sign-off come from that stage.
 
 Kit-update ECO
 --------------
@@ -569,8 +577,11 @@ other SLVT cell family. The unit capacitance of M1 to M4 rises by 10% in the lay
 technology LEF and the extraction rules. Flops, latches and clock gates are LVT in the frozen
 design, so the banned instances should all be smallest-drive SLVT cells left by timing repair.
 
-The ECO script reads the frozen routed database, swaps every banned instance, repairs timing
-under the new capacitance, routes the changes and writes a new GDS. The frozen RTL and scripts
+The ECO script reads the frozen routed database, extracts it with the updated rules and swaps
+every banned instance for its nearest allowed cell: its LVT twin where the kit allows one,
+which keeps the footprint and pins, or else the next drive of its family. It then repairs
+under the new capacitance as the frozen eco stage does, threshold swaps first and buffers or
+sizes only for what they leave, routes the changes and writes a new GDS. The frozen RTL and scripts
 stay as they are, so ``make`` still rebuilds the frozen database. The ECO has its own sign-off
 configuration, ``grimma_tc_eco``, with the same limits, the updated platform and extraction
 rules and a ``[frozen]`` table. A project check counts the banned instances, and the run

@@ -49,3 +49,42 @@ about 50 minutes for each attempt at routing only 675 such nets, and neither att
 finished. This routing step is where the ECO was stopped. Still to be run: routing the
 changes, the final figures and GDS, the ECO's sign-off, and the check for banned instances
 on its final database.
+
+Threshold swaps first (trial on route-05's databases)
+-----------------------------------------------------
+
+The next session rewrote the repair of both eco stages (commits 7395b7f and 4ad5611,
+flow/eco_repair.tcl): threshold swaps come first, since an L cell and its SL twin have the
+same footprint and pins, and buffers or sizes only for what the swaps leave. The trial ran in
+a development folder on route-05's databases; it is not a sign-off run.
+
+The first version lost wires. On route-05's routed database the frozen eco stage swapped 7
+cells and listed no net to route, yet 19 signal nets came out with no wires at all: the
+resizer's parasitics and the end of the incremental global route route the nets of every
+changed cell again, swapped cells included, and take their detailed wires off. Extraction
+of that database read +42.4 ps of setup, with those nets counted as bare pins. The ECO on
+route-05's final database lost 38 nets the same way, and a development sign-off run of it
+failed LVS (38 of 45,103 nets open) before it was stopped. Since commit 4ad5611 the repair
+session only lists the swaps when they are its only changes, and the routing step applies
+them to the routed database in a session without the global router. That step now fails if
+any signal net of two or more pins has no wires.
+
+===========================================  ==================  ==================
+figure                                       frozen eco stage    kit-update ECO
+===========================================  ==================  ==================
+start                                        route-05 5_route    route-05 6_final
+threshold swaps (setup, slew, banned)        6, 1, --            2, 1, 10
+new, resized, moved or removed cells         0                   0
+nets routed again                            0                   0
+nets without wires afterwards                0                   0
+setup slack, SS, func (before, after)        -15.9, +36.9 ps     +8.7, +5.7 ps
+hold slack, FF, func (before, after)         +7.0, +7.0 ps       +10.5, +10.5 ps
+slew violations, FF (before, after)          7, 0                4, 0
+===========================================  ==================  ==================
+
+The kit-update ECO repairs setup to 5 ps only (its margin for the difference between its
+extraction and sign-off's), so the two setup swaps serve the path that the four banned-cell
+swaps slowed. Each slew violation sat on one net (a weak AND3x1 in the frozen stage, the
+scan-enable buffer ``wire9449`` under the updated kit), and the SL twin of its driver cleared
+it. The after-figures are fresh extractions of the written databases; they equal the repair
+session's estimates.
