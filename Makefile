@@ -162,11 +162,19 @@ $(BUILD)/5_route.spef: $(STAMPS)/route_extract
 # violations after 3,810 s, so one attempt is made before the fallback. The
 # repair tries threshold swaps first, which need no routing. A fresh
 # extraction gives the stage's figures.
+# Above ECO_CHANGES_MAX_NETS listed nets the attempt is not made: route-05's
+# attempts at 675 and 763 nets each ran about 50 minutes and failed, while a
+# few dozen nets route in minutes.
 # $(call eco_route,stage,build folder,environment)
 ECO_ATTEMPTS := 1
+ECO_CHANGES_MAX_NETS := 200
 define eco_route
 	@rm -f $(2)/$(1).odb $(2)/$(1).blocked
-	@routed=0; for attempt in $(ECO_ATTEMPTS); do \
+	@routed=0; listed=$$(grep -c . $(2)/$(1).nets || true); attempts="$(ECO_ATTEMPTS)"; \
+	if [ $$listed -gt $(ECO_CHANGES_MAX_NETS) ]; then \
+		echo "eco route: $$listed nets listed, more than $(ECO_CHANGES_MAX_NETS); no attempt over the standing wires"; attempts=""; \
+	fi; \
+	for attempt in $$attempts; do \
 		log=$(2)/$(1)_changes_$$attempt.log; \
 		if $(3) BUILD_DIR=$(2) ECO_STAGE=$(1) ECO_ROUTE=changes $(TIME) -o $(2)/$(1)_changes_$$attempt.time \
 			$(OPENROAD_RUN) flow/eco_route.tcl > $$log 2>&1; then routed=1; break; fi; \
@@ -186,12 +194,18 @@ endef
 
 eco: $(BUILD)/5_3_eco.odb
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
+	@rm -f $(BUILD)/5_3_eco_full.log $(BUILD)/5_3_eco_full.time
 	$(TIME) -o $(BUILD)/5_3_eco.time $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/5_3_eco.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/5_3_eco.log; exit 1; }
+	@if [ -f $(BUILD)/5_3_eco.full ]; then \
+		echo "eco: $$(cat $(BUILD)/5_3_eco.full); the full repair follows"; \
+		ECO_REPAIR=full $(TIME) -o $(BUILD)/5_3_eco_full.time $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/5_3_eco_full.log 2>&1 \
+			|| { tail -n 20 $(BUILD)/5_3_eco_full.log; exit 1; }; \
+	fi
 	$(call eco_route,5_3_eco,$(BUILD),)
 	EXTRACT_STAGE=5_3_eco $(OPENROAD_RUN) flow/extract.tcl > $(BUILD)/5_3_eco_extract.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/5_3_eco_extract.log; exit 1; }
-	@grep '^ECO' $(BUILD)/5_3_eco.log; cat $(BUILD)/5_3_eco.extracted.txt $(BUILD)/5_3_eco.time
+	@grep -h '^ECO' $(BUILD)/5_3_eco.log $$(ls $(BUILD)/5_3_eco_full.log 2>/dev/null); cat $(BUILD)/5_3_eco.extracted.txt $(BUILD)/5_3_eco.time
 
 # Final database, DEF, netlist and picture, then the final extraction. ASAP7
 # has one set of extraction rules, so the SS and FF parasitics are the same

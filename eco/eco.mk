@@ -56,8 +56,14 @@ $(ECO_BUILD)/7_0_start.odb $(ECO_BUILD)/7_0_start.spef: $(ECO_BUILD)/7_0_start.f
 # one attempt at the changed nets, and every signal net again only where
 # that fails, with the reason printed.
 $(ECO_BUILD)/7_1_eco.odb: $(ECO_STAMPS)/repair
+	@rm -f $(ECO_BUILD)/7_1_eco_full.log $(ECO_BUILD)/7_1_eco_full.time
 	$(ECO_ENV) $(TIME) -o $(ECO_BUILD)/7_1_eco.time $(OPENROAD_RUN) eco/eco.tcl > $(ECO_BUILD)/7_1_eco.log 2>&1 \
 		|| { tail -n 20 $(ECO_BUILD)/7_1_eco.log; exit 1; }
+	@if [ -f $(ECO_BUILD)/7_1_eco.full ]; then \
+		echo "kit-eco: $$(cat $(ECO_BUILD)/7_1_eco.full); the full repair follows"; \
+		$(ECO_ENV) ECO_REPAIR=full $(TIME) -o $(ECO_BUILD)/7_1_eco_full.time $(OPENROAD_RUN) eco/eco.tcl \
+			> $(ECO_BUILD)/7_1_eco_full.log 2>&1 || { tail -n 20 $(ECO_BUILD)/7_1_eco_full.log; exit 1; }; \
+	fi
 	$(call eco_route,7_1_eco,$(ECO_BUILD),KIT_DIR=$(KIT_DIR))
 	@cat $(ECO_BUILD)/7_1_eco.repair.txt $(ECO_BUILD)/7_1_eco.time
 	@cat $(ECO_BUILD)/7_1_eco_changes_*.time $(ECO_BUILD)/7_1_eco_all.time 2>/dev/null || true

@@ -49,32 +49,55 @@ set slew_margin_pct 5
 set setup_margin_ps 32
 set hold_margin_ps 7
 
-# First round: threshold swaps only, which keep every wire (flow/eco_repair.tcl)
+# Two rounds, each in a session of its own (ECO_REPAIR):
+# - threshold: threshold swaps only, which keep every wire
+#   (flow/eco_repair.tcl). If they leave a slew or capacitance violation,
+#   setup under its margin or hold under its margin, the session writes
+#   $prefix.full with the reason and stops, and the stage runs again:
+# - full: from the routed database again, slew and capacitance with a small
+#   margin, setup and hold, with every move of the resizer (threshold swaps
+#   first among them). The resizer cannot repair on top of the first round's
+#   swaps, since their nets' global routes are stale (RSZ-0074 in route-06).
 source $flow_dir/eco_repair.tcl
 proc repair_may_use {name} {
     set cells [get_lib_cells -quiet $name]
     return [expr {[llength $cells] && ![get_property [lindex $cells 0] dont_use]}]
 }
-set metal_free [metal_free_repair $setup_margin_ps repair_may_use]
-dict for {key value} $metal_free {
-    puts [format "ECO threshold round: %-18s %s" $key $value]
-}
-step_done "threshold round"
-
-# Second round, only for what the first left: buffers and sizes, whose
-# nets the router must take up. Slew and capacitance keep a small margin
-# here, since the parasitics are the extracted ones.
-if {[dict get $metal_free electrical_after] > 0} {
+set repair_mode [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "threshold"}]
+if {$repair_mode eq "threshold"} {
+    file delete $prefix.full
+    set metal_free [metal_free_repair $setup_margin_ps repair_may_use]
+    dict for {key value} $metal_free {
+        puts [format "ECO threshold round: %-18s %s" $key $value]
+    }
+    step_done "threshold round"
+    set left {}
+    if {[dict get $metal_free electrical_after] > 0} {
+        lappend left "[dict get $metal_free electrical_after] pins over a slew or capacitance limit"
+    }
+    if {[dict get $metal_free setup_ss] < $setup_margin_ps} {
+        lappend left [format "setup %.1f ps at SS, under %d ps" [dict get $metal_free setup_ss] $setup_margin_ps]
+    }
+    if {[dict get $metal_free hold_ff] < $hold_margin_ps} {
+        lappend left [format "hold %.1f ps at FF, under %d ps" [dict get $metal_free hold_ff] $hold_margin_ps]
+    }
+    if {[llength $left]} {
+        set full_file [open $prefix.full w]
+        puts $full_file "threshold swaps left: [join $left {, }]"
+        close $full_file
+        puts "ECO: threshold swaps left [join $left {, }]; the full repair follows in a session of its own"
+        exit 0
+    }
+} elseif {$repair_mode eq "full"} {
+    set metal_free_lines {}
     repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
     step_done "electrical repair"
-}
-if {[dict get $metal_free setup_ss] < $setup_margin_ps} {
     repair_timing -setup -setup_margin $setup_margin_ps
     step_done "setup repair"
-}
-if {[dict get $metal_free hold_ff] < $hold_margin_ps} {
     repair_timing -hold -hold_margin $hold_margin_ps
     step_done "hold repair"
+} else {
+    error "ECO_REPAIR is $repair_mode: threshold or full"
 }
 
 # A threshold swap keeps the cell's footprint and pins, so it needs no new
