@@ -108,6 +108,26 @@ the neighbours keep working. No port accepts a transfer while the logic behind i
 and *grimma_tc ports and registers*, section Resets, gives each port's behaviour in and after a
 reset.
 
+Clock insertion delay
+~~~~~~~~~~~~~~~~~~~~~
+
+The top balances its clocks to the block's registers with these delays, from the ``clk`` and
+``pclk`` pins to the registers' clock pins, measured by the project's check_targets on the
+block's own final extraction (SPEF at SS and FF). The macros' clock pins see 308 ps at SS and
+198 ps at FF at the earliest, since each macro is clocked one buffer level ahead of the
+registers around it.
+
+================  =====  ==========================  ==========================
+design            clock  SS: mean (range)            FF: mean (range)
+================  =====  ==========================  ==========================
+frozen, route-06  clk    395.9 ps (373.5 to 440.6)   247.3 ps (231.5 to 285.4)
+frozen, route-06  pclk   104.6 ps (101.1 to 107.5)   59.8 ps (56.8 to 62.2)
+================  =====  ==========================  ==========================
+
+The clk tree misses the plan's 300 ps and 40 ps (the spread is 67.0 ps at SS); it is listed as
+open in the README. The port budgets count from the mean arrival, so a top that balances its
+clock to the mean sees the budgets as given.
+
 
 Port budgets
 ------------
@@ -164,21 +184,28 @@ the updated kit's Liberty. Until the ECO has finished, ``make handoff HANDOFF_DE
 builds the frozen design's views alone. Each folder holds a ``manifest.txt`` with the checksum of
 every view.
 
-=========  ===================================================================================
-view       contents
-=========  ===================================================================================
-database   the routed OpenROAD database and its DEF
-GDS        the layout with the kit's standard cells merged, the fakeram macros as cell
-           references only, since the kit ships no layout for them
-LEF        abstract of the outline, the signal pins, the VDD and VSS pins on M9 and the
-           obstructions given above
-Liberty    timing model of the ports at the SS corner (0.63 V, 100 C) and the FF corner
-           (0.77 V, 0 C), each written with only its own corner loaded
-netlist    Verilog of the routed design, with the scan chains connected, with and without
-           the cells' supply pins
-SPEF       parasitics of the routed design at SS and FF, from its own final extraction
-SDC        the constraints of the func and shift modes, with the port budgets above
-=========  ===================================================================================
+=========  ==================================================  ===================================
+view       contents                                            use at the processor top
+=========  ==================================================  ===================================
+LEF        abstract of the outline, the signal pins, the       floorplan, placement and routing
+           VDD and VSS pins on M9 and the obstructions given   over and up to the block
+           above
+Liberty    timing model of the ports at the SS corner          the top's timing at SS and FF, and
+           (0.63 V, 100 C) and the FF corner (0.77 V, 0 C),    its clock balancing (with the
+           each written with only its own corner loaded        insertion delays below)
+netlist    Verilog of the routed design, with the scan         the chip netlist, the top's LVS
+           chains connected, with and without the cells'       (with supply pins) and flat gate
+           supply pins                                         simulation and scan patterns
+SPEF       parasitics of the routed design at SS and FF,       flat timing of the top with the
+           from its own final extraction                       block's netlist
+SDC        the constraints of the func and shift modes, with   the block's own timing in flat
+           the port budgets above                              runs, and the budgets' reference
+GDS        the layout with the kit's standard cells merged,    the chip's stream-out and DRC
+           the fakeram macros as cell references only, since
+           the kit ships no layout for them
+database   the routed OpenROAD database and its DEF            an ECO on the block, and reading
+                                                               the layout in the flow's tools
+=========  ==================================================  ===================================
 
 The Liberty models leave out the block's on-chip variation derates, which the top applies to
 them as to its own cells. A model has one clock-to-output arc for each output, the late one, so

@@ -36,6 +36,7 @@ route-04  40,987 cells    routed, streamed     +35.1     0    +10.0   0         
 cts-03    40,987 cells    clock tree           +26.0     0    +5.0    --        --   42,013   6,286 um2
 hold-01   40,987 cells    global route         +30.6     0    +13.3   0         --   43,043   6,391 um2
 route-05  40,987 cells    routed, streamed     +34.2     0    +10.2   0         0    43,060   6,393 um2
+route-06  40,987 cells    routed, streamed     +46.6     0    +8.5    0         0    43,072   6,394 um2
 ========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
 
 Records:
@@ -69,3 +70,6 @@ Records:
   of the changes and its fallback, and SIGNOFF FAIL on one clock pin's slew and the record.
 - eco-01-kit-update.rst: the kit-update ECO on route-05, timed under the updated kit
   before repair, and the repair's estimates (stopped while routing the changes).
+- route-06-release.rst: the clean-checkout run that was to be the frozen layout, with the eco
+  stage's threshold-first and full repairs, and SIGNOFF FAIL on one scan-enable net's slew
+  (layout in route-06-layout.png).
