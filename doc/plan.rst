@@ -560,12 +560,17 @@ rules. It first changes only thresholds, since an L cell and its SL twin have th
 footprint and pins and so need no new wire: setup is repaired to 32 ps at SS by the resizer's
 threshold move alone, and a net over a slew or capacitance limit gets the SL twin of its
 driver. Whatever that leaves (slew or capacitance, setup under 32 ps, or hold under 7 ps at
-FF) is repaired with buffers and sizes, only the new and resized cells are legalized, and the
-nets on them and the nets whose M1 to M3 wires cover them are routed again, with every signal
-net routed again as the fallback. Threshold swaps alone are applied to the routed database in
-the routing step's own session, since the repair session's global router would route the
-swapped cells' nets again and take their wires off, and that step fails if any signal net is
-left without wires. The final database, GDS and sign-off come from that stage.
+FF) is repaired in a session of its own, from the routed database again, with every move of the
+resizer: the resizer cannot work on top of the first session's swaps, whose nets' global routes
+are stale. Only the new and resized cells are legalized, and the nets on changed and swapped
+cells and the nets whose M1 to M3 wires cover them are listed. Up to 200 listed nets are routed
+over the standing wires; above that, or where that attempt fails, every signal net is routed
+again on the repaired guides. Threshold swaps alone are applied to the routed database in the
+routing step's own session, since the repair session's global router would route the swapped
+cells' nets again and take their wires off, and that step fails if any signal net is left
+without wires. The final database, GDS and sign-off come from that stage. The stage does not
+repair what a full reroute itself changes: in route-06 one scan-enable net, left at 99% of its
+slew limit by placement's repair, went over it there.
 
 Kit-update ECO
 --------------
@@ -642,21 +647,38 @@ smallest drives, 36 are cells that the flow can pick, the rest being fractional 
 drives that it keeps out of use anyway.
 
 ``make check-banned BANNED_DB=...`` counts the banned instances of a database or netlist and
-fails on any. No routed database was at hand when the rule was written, so the table gives two
-earlier ones: the placed database of this checkout at commit b21f562 and the global-route
-database of a development run of the flow at commit 110077d. As expected, every banned
-instance is a smallest-drive cell left by timing repair.
+fails on any. The table gives them for three databases: the placed database of a checkout at
+commit b21f562, the global-route database of a development run at commit 110077d, and the final
+database of route-06, the ECO's start. Every banned instance is a smallest-drive SLVT cell that
+timing repair chose; in route-06 most come from the eco stage's threshold swaps for setup
+(59 of its 65 resized cells changed threshold).
 
-=======================  ======  ============
-banned cell              placed  global route
-=======================  ======  ============
-``BUFx2_ASAP7_75t_SL``   2       4
-``OR4x1_ASAP7_75t_SL``   1       2
-``AND2x2_ASAP7_75t_SL``  0       1
-``OA21x2_ASAP7_75t_SL``  0       1
-total                    3       8
-=======================  ======  ============
+=========================  ======  ============  ========
+banned cell                placed  global route  route-06
+=========================  ======  ============  ========
+``BUFx2_ASAP7_75t_SL``     2       4             4
+``OR4x1_ASAP7_75t_SL``     1       2             6
+``AND2x2_ASAP7_75t_SL``    0       1             2
+``OA21x2_ASAP7_75t_SL``    0       1             4
+``AO21x1_ASAP7_75t_SL``    0       0             2
+``OA22x2_ASAP7_75t_SL``    0       0             2
+``OR3x1_ASAP7_75t_SL``     0       0             2
+seven others, one each     0       0             7
+total                      3       8             29
+=========================  ======  ============  ========
 
+The seven others in route-06 are ``AND4x1``, ``AO222x2``, ``AO32x1``, ``AO33x2``, ``OA211x2``,
+``OA222x2`` and ``OR5x1``, one instance each.
+
+The frozen layout
+~~~~~~~~~~~~~~~~~
+
+The layout that the ECO starts from is route-06's final database: the frozen RTL of commit
+8629706 built by the flow of commit 0b3d515 from a clean checkout (runs/route-06-release.rst).
+It is not a signed-off freeze. Its sign-off failed on the slew of one scan-enable net, whose
+fix needs another routing pass. From that commit on the RTL, constraints and flow scripts of
+the frozen design are kept as they are, so that ``make`` rebuilds the same database, until the
+fix of that net is made and the layout is frozen again.
 
 Sizing
 ------
