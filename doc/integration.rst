@@ -85,6 +85,17 @@ along the M9 strap under it and holds the static drop below 2.5% of the supply o
 from the pads down. The drop above the pads is the top's share, since the drops of the levels
 add.
 
+=================  ==========================  ==========================  =================
+design             VDD: worst drop             VSS: worst drop             left to the top
+=================  ==========================  ==========================  =================
+frozen, route-06   1.92% (13.4 mV), at the     1.75% (12.3 mV), at the     0.58% of the
+                   protection bank 1 macro     bundle macro 0              supply on VDD
+=================  ==========================  ==========================  =================
+
+The block takes 1.92% of the 2.5% on its worse rail at the workload's power (94.3 mW at TT,
+86.6 mW of it in the macros, at the powers that the statement of work gives them), so a top
+that holds the drop above the pads to 0.58% of the supply keeps the sum within 2.5%.
+
 
 Clocks and resets
 -----------------
@@ -167,11 +178,31 @@ Scan
 
 The block has ``SCAN_CHAINS`` = 12 chains with ports ``scan_in[11:0]`` and ``scan_out[11:0]``
 on the south edge. Chains 0 to 10 hold the clk flops, 582 or 583 each, and chain 11 the 59 pclk
-flops (run route-05). Each clock gate's flops sit together on one chain, so that a shift rarely
-crosses from one branch of the clock tree into another. The chains are stitched by location
+flops (runs route-05 and route-06), and every chain shifts 647 bits in check_scan's flush. Each
+clock gate's flops sit together on one chain, so that a shift rarely crosses from one branch of
+the clock tree into another. The chains are stitched by location
 after placement, so the RTL ties ``scan_out`` low and only the hand-off netlist has them
 connected. In the shift mode ``scan_en`` and ``test_mode`` are 1 and both clocks run at 10 ns.
 Scan data ports have 40% of the shift period outside the block.
+
+
+Hold margin for flat timing
+---------------------------
+
+The block keeps at least 6 ps of hold slack at FF in both modes, since a flat run at a top read
+hold inside a block 4 to 6 ps worse than the block alone. Sign-off's worst hold slack:
+
+=================  ============  ============  ==================================================
+design             func, FF      shift, FF     worst path
+=================  ============  ============  ==================================================
+frozen, route-06   +8.5 ps       +8.5 ps       ``u_fill.inst_data[59]`` to
+                                               ``u_lookup.op_fields_held[3]/D``
+=================  ============  ============  ==================================================
+
+The early clock-to-output that the Liberty models leave out is 15 ps under the late one on
+``bundle_data[0]`` at SS (438.3 against 453.6 ps in route-06's read-back), so a top's hold
+check on the block's outputs through the models is optimistic by that much; flat timing with
+the netlist and SPEF has no such gap.
 
 
 Hand-off views
