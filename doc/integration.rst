@@ -90,11 +90,14 @@ design             VDD: worst drop             VSS: worst drop             left 
 =================  ==========================  ==========================  =================
 frozen, route-06   1.92% (13.4 mV), at the     1.75% (12.3 mV), at the     0.58% of the
                    protection bank 1 macro     bundle macro 0              supply on VDD
+ECO, eco-02        1.76% (12.4 mV), at the     1.62% (11.4 mV), at the     0.74% of the
+                   protection bank 1 macro     bundle macro 0              supply on VDD
 =================  ==========================  ==========================  =================
 
 The block takes 1.92% of the 2.5% on its worse rail at the workload's power (94.3 mW at TT,
 86.6 mW of it in the macros, at the powers that the statement of work gives them), so a top
-that holds the drop above the pads to 0.58% of the supply keeps the sum within 2.5%.
+that holds the drop above the pads to 0.58% of the supply keeps the sum within 2.5% for either
+design. The ECO's lower figure on the same grid is not explained yet (see runs/eco-02).
 
 
 Clocks and resets
@@ -133,10 +136,12 @@ design            clock  SS: mean (range)            FF: mean (range)
 ================  =====  ==========================  ==========================
 frozen, route-06  clk    395.9 ps (373.5 to 440.6)   247.3 ps (231.5 to 285.4)
 frozen, route-06  pclk   104.6 ps (101.1 to 107.5)   59.8 ps (56.8 to 62.2)
+ECO, eco-02       clk    397.7 ps (374.4 to 444.2)   248.4 ps (232.0 to 288.0)
+ECO, eco-02       pclk   104.7 ps (101.3 to 107.5)   59.7 ps (56.9 to 62.1)
 ================  =====  ==========================  ==========================
 
-The clk tree misses the plan's 300 ps and 40 ps (the spread is 67.0 ps at SS); it is listed as
-open in the README. The port budgets count from the mean arrival, so a top that balances its
+The clk tree misses the plan's 300 ps and 40 ps (the spread is 67.0 ps at SS, 69.8 ps in the
+ECO); it is listed as open in the README. The port budgets count from the mean arrival, so a top that balances its
 clock to the mean sees the budgets as given.
 
 
@@ -197,6 +202,7 @@ design             func, FF      shift, FF     worst path
 =================  ============  ============  ==================================================
 frozen, route-06   +8.5 ps       +8.5 ps       ``u_fill.inst_data[59]`` to
                                                ``u_lookup.op_fields_held[3]/D``
+ECO, eco-02        +8.8 ps       +8.8 ps       the same path
 =================  ============  ============  ==================================================
 
 The early clock-to-output that the Liberty models leave out is 15 ps under the late one on
@@ -208,8 +214,9 @@ the netlist and SPEF has no such gap.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the frozen design to ``build/grimma_tc/handoff/`` and those
-of the kit-update ECO to ``build/grimma_tc_eco/handoff/``. Both sets come from the final routed
+``make handoff`` writes the views of the frozen design (route-06) to ``build/grimma_tc/handoff/`` and those
+of the kit-update ECO (eco-02) to ``build/grimma_tc_eco/handoff/``; both were built and read
+back in that run's checkout, within 2 ps on every arc compared. Both sets come from the final routed
 database and the final extraction of their design, and the ECO's timing models are written with
 the updated kit's Liberty. Until the ECO has finished, ``make handoff HANDOFF_DESIGNS=grimma_tc``
 builds the frozen design's views alone. Each folder holds a ``manifest.txt`` with the checksum of

@@ -37,6 +37,7 @@ cts-03    40,987 cells    clock tree           +26.0     0    +5.0    --        
 hold-01   40,987 cells    global route         +30.6     0    +13.3   0         --   43,043   6,391 um2
 route-05  40,987 cells    routed, streamed     +34.2     0    +10.2   0         0    43,060   6,393 um2
 route-06  40,987 cells    routed, streamed     +46.6     0    +8.5    0         0    43,072   6,394 um2
+eco-02    40,987 cells    ECO, signed off      +11.9     0    +8.8    0         0    43,076   6,395 um2
 ========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
 
 Records:
@@ -73,3 +74,6 @@ Records:
 - route-06-release.rst: the clean-checkout run that was to be the frozen layout, with the eco
   stage's threshold-first and full repairs, and SIGNOFF FAIL on one scan-enable net's slew
   (layout in route-06-layout.png).
+- eco-02-kit-update.rst: the kit-update ECO on route-06's final database, before and after,
+  SIGNOFF PASS for grimma_tc_eco with no banned instance, and the hand-off views of both
+  designs.
