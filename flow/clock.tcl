@@ -151,6 +151,67 @@ foreach net [$block getNets] {
 }
 puts "Registers moved from branch nets to leaf nets: $moved_registers"
 
+# Registers far from their leaf buffer
+# Sink clustering can leave a few registers of a gated tree in a cluster of
+# their own far apart. In route-06, clknet_leaf_15_u_fetch_queue.output_clk
+# ran 164 um along the west edge to six bundle_data registers, up to 88 um
+# from its buffer and 2 to 13 um from another leaf buffer of the same gate,
+# and its clock pins read 54.7 ps of slew at TT (59.7 ps under the updated
+# kit, against sign-off's 60 ps). A register more than far_register_um from
+# its leaf buffer moves to the nearest leaf buffer of the same tree when that
+# one is less than half as far; the leaves of one tree are balanced alike.
+set far_register_um 40
+set units [$block getDbUnitsPerMicron]
+set tree_leaves {}
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]]} {
+        continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || ![regexp {^clknet_leaf_[0-9]+_(.+)$} [$output getName] -> root]} {
+        continue
+    }
+    dict lappend tree_leaves $root $inst
+}
+set moved_far 0
+dict for {root buffers} $tree_leaves {
+    foreach buffer $buffers {
+        set net [[$buffer findITerm Y] getNet]
+        lassign [$buffer getLocation] buffer_x buffer_y
+        foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] ne "INPUT" || ![clock_pin_of_register $iterm]} {
+                continue
+            }
+            lassign [[$iterm getInst] getLocation] x y
+            set distance [expr {abs($buffer_x - $x) + abs($buffer_y - $y)}]
+            if {$distance <= $far_register_um * $units} {
+                continue
+            }
+            set nearest NULL
+            set best inf
+            foreach other $buffers {
+                lassign [$other getLocation] other_x other_y
+                set other_distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+                if {$other_distance < $best} {
+                    set best $other_distance
+                    set nearest $other
+                }
+            }
+            if {$nearest eq $buffer || $best * 2 >= $distance} {
+                continue
+            }
+            set target [[$nearest findITerm Y] getNet]
+            $iterm disconnect
+            $iterm connect $target
+            puts [format "Register %s moved from leaf net %s (%.1f um from its buffer) to %s (%.1f um)" \
+                [[$iterm getInst] getName] [$net getName] [expr {$distance / double($units)}] \
+                [$target getName] [expr {$best / double($units)}]]
+            incr moved_far
+        }
+    }
+}
+puts "Registers moved to a nearer leaf of their tree: $moved_far"
+
 # Leaf nets below a clock net: nets reached through buffers only that clock
 # at least one flop
 proc tree_leaf_nets {net} {
@@ -366,6 +427,7 @@ unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 unset_case_analysis [get_ports scan_en]
 
 # The scan chains load flop outputs that placement repaired without them
+set_repair_limits
 repair_design
 step_done "electrical repair"
 

@@ -41,6 +41,7 @@ read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
 # route-03 ended with six SE pins at 322 ps against the 320 ps limit at FF
 # after detailed routing: slew and capacitance keep 10% here.
+set_repair_limits
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement
@@ -48,10 +49,15 @@ global_route -end_incremental
 step_done "electrical repair"
 
 # route-03 lost up to 16 ps of hold at FF between these estimates and
-# extraction. The eco stage repairs hold on extracted parasitics, so 15 ps
-# here leaves it a few endpoints; 25 ps added about 3,000 buffers in route-04.
+# extraction, and route-06 12.5 ps: its input-port paths, at +15.0 ps here,
+# read +2.5 ps on the extraction after detailed routing, as their registers'
+# clock arrivals moved against the port budgets' reference. The eco stage
+# keeps 7 ps of hold, and where threshold swaps can't give it, it adds
+# buffers and then routes every signal net again (80 minutes in route-06).
+# 22 ps here leaves the eco stage hold without new cells; 25 ps added about
+# 3,000 buffers in route-04.
 set setup_margin_ps 30
-set hold_margin_ps 15
+set hold_margin_ps 22
 # The port budgets' reference pins are chosen again on the routed tree
 estimate_parasitics -global_routing
 read_sdc $func_sdc

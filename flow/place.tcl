@@ -80,6 +80,7 @@ foreach port {scan_en test_mode} {
 # constraints are read again afterwards.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
+set_repair_limits
 repair_design
 read_sdc $func_sdc
 step_done "electrical repair"
