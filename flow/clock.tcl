@@ -427,7 +427,6 @@ unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 unset_case_analysis [get_ports scan_en]
 
 # The scan chains load flop outputs that placement repaired without them
-set_repair_limits
 repair_design
 step_done "electrical repair"
 

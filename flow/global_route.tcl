@@ -41,7 +41,6 @@ read_sdc $func_sdc
 unset_case_analysis [get_ports scan_en]
 # route-03 ended with six SE pins at 322 ps against the 320 ps limit at FF
 # after detailed routing: slew and capacitance keep 10% here.
-set_repair_limits
 repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 detailed_placement

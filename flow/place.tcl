@@ -80,8 +80,86 @@ foreach port {scan_en test_mode} {
 # constraints are read again afterwards.
 unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
-set_repair_limits
 repair_design
+
+# Scan-enable and test-mode nets split by location
+# Repair drove route-06's scan-enable nets with one BUFx24 for 44 to 79 SE
+# pins each. Routed on M2 and M3 through about 190 vias, such a net read up to
+# 3.5 times the slew of its placement estimate (net9420: 96 ps estimated,
+# 339.0 ps at FF after routing, against the 320 ps limit), since the wire and
+# not the driver set it (22 ps at the BUFx24's output); the median over these
+# nets was 1.8 times. So each net of the two trees with more than
+# split_max_loads loads is split: its loads are halved by location, across
+# the longer side of their bounding box, until each group is small enough,
+# and each group gets a buffer at its centre. A group's wire is then a few
+# micrometres long, and its slew is mostly the buffer's.
+set split_max_loads 16
+set split_buffer BUFx4_ASAP7_75t_L
+proc pin_location {pin} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set box [[$iterm getInst] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+# Groups of at most max entries from a list of {pin x y}
+proc split_by_location {entries max} {
+    if {[llength $entries] <= $max} {
+        return [list $entries]
+    }
+    set xs [lsort -integer [lmap entry $entries {lindex $entry 1}]]
+    set ys [lsort -integer [lmap entry $entries {lindex $entry 2}]]
+    set index [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set sorted [lsort -integer -index $index $entries]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_by_location [lrange $sorted 0 [expr {$half - 1}]] $max] \
+        [split_by_location [lrange $sorted $half end] $max]]
+}
+set tree_nets {}
+foreach port {scan_en test_mode} {
+    set pending [list [get_nets $port]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        if {[dict exists $tree_nets [get_full_name $net]]} {
+            continue
+        }
+        dict set tree_nets [get_full_name $net] $net
+        foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+            set cell [get_cells -of_objects $pin]
+            if {[string match BUF* [get_property $cell ref_name]]} {
+                foreach output [get_pins -of_objects $cell -filter "direction==output"] {
+                    lappend pending [get_nets -of_objects $output]
+                }
+            }
+        }
+    }
+}
+set split_nets 0
+set split_buffers 0
+set units [$block getDbUnitsPerMicron]
+dict for {name net} $tree_nets {
+    set entries {}
+    foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        lappend entries [list $pin {*}[pin_location $pin]]
+    }
+    if {[llength $entries] <= $split_max_loads} {
+        continue
+    }
+    foreach group [split_by_location $entries $split_max_loads] {
+        set x 0
+        set y 0
+        foreach entry $group {
+            incr x [lindex $entry 1]
+            incr y [lindex $entry 2]
+        }
+        set count [llength $group]
+        insert_buffer -net $net -load_pins [lmap entry $group {lindex $entry 0}] -buffer_cell $split_buffer \
+            -location [list [expr {double($x) / $count / $units}] [expr {double($y) / $count / $units}]] \
+            -buffer_name split_buffer -net_name split_net
+        incr split_buffers
+    }
+    incr split_nets
+}
+puts "Scan-enable and test-mode nets split by location: $split_nets, with $split_buffers buffers"
 read_sdc $func_sdc
 step_done "electrical repair"
 

@@ -130,19 +130,6 @@ set place_padding 1
 set setup_margin_ps 40
 set max_slvt_fraction 0.25
 
-# Fanout bound for electrical repair (the flow's alone; sign-off's constraints
-# set none). In route-06 the scan-enable distribution ended as nets of 44 to
-# 75 SE pins, each on one BUFx24 over a 10 by 20 um cluster. Placement
-# estimates gave them up to 180 ps of slew at FF, but routed on M2 and M3
-# through about 190 vias they read 230 to 339 ps, 23 pins over the 320 ps
-# limit: the wire, not the driver, set the slew (22 ps at the BUFx24's
-# output), so no larger driver helps. With at most 32 loads a net, repair
-# splits such nets before routing.
-set repair_max_fanout 32
-proc set_repair_limits {} {
-    global repair_max_fanout
-    set_max_fanout $repair_max_fanout [current_design]
-}
 
 # Timing views for OpenROAD: one corner, or several by name (ss tt ff)
 proc read_timing_views {corners} {
