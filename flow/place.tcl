@@ -136,9 +136,15 @@ foreach port {scan_en test_mode} {
 set split_nets 0
 set split_buffers 0
 set units [$block getDbUnitsPerMicron]
+# Only the end loads are grouped. Repair built each tree as a chain of
+# BUFx24 repeaters (19 deep in route-06, each with 44 to 79 SE pins), and
+# the chain's next buffer stays on its net, so that the chain gets no deeper.
 dict for {name net} $tree_nets {
     set entries {}
     foreach pin [get_pins -quiet -of_objects $net -filter "direction==input"] {
+        if {[string match BUF* [get_property [get_cells -of_objects $pin] ref_name]]} {
+            continue
+        }
         lappend entries [list $pin {*}[pin_location $pin]]
     }
     if {[llength $entries] <= $split_max_loads} {
