@@ -5,20 +5,20 @@ grimma_tc,bench_fetch_latency_max,8
 grimma_tc,bench_lookup_cycles,1024
 grimma_tc,bench_lookups,1024
 grimma_tc,bundle_bits_per_cycle,256
-grimma_tc,cell_area_um2,6394.45
+grimma_tc,cell_area_um2,6765.51
 grimma_tc,core_area_um2,41741.3
 grimma_tc,die_area_um2,43576.2
 grimma_tc,excepted_endpoints,7060
 grimma_tc,exceptions,12
-grimma_tc,hold_slack_ns,0.008518
+grimma_tc,hold_slack_ns,0.010966
 grimma_tc,lookups_per_cycle,1
 grimma_tc,max_delays_ns,11.25
 grimma_tc,period_ns,1.25
-grimma_tc,power_mw,94.3174
-grimma_tc,setup_slack_ns,0.046639
+grimma_tc,power_mw,94.4106
+grimma_tc,setup_slack_ns,0.032984
 grimma_tc,synth_cells,40971
 grimma_tc,timed_endpoints,29938
-grimma_tc,wire_length_um,560113
+grimma_tc,wire_length_um,565310
 grimma_tc_eco,bench_bundle_bits,492544
 grimma_tc_eco,bench_bundle_cycles,1924
 grimma_tc_eco,bench_fetch_latency_max,8
