@@ -95,6 +95,34 @@ foreach net [$block getNets] {
 }
 puts "ECO route ($mode): [dict size $listed] nets listed, $destroyed wires taken off, guides cleared on $cleared nets"
 
+# Routing every net again needs guides for every net. A database whose own
+# eco stage routed its changes alone keeps guides only for those nets (the
+# routing step clears the rest), and the repair's incremental global route
+# adds guides only for the nets it routes: route-07's final database then
+# left the ECO's full reroute wires on 5 nets and none on 48,690. Such a
+# database is routed globally again first, with the global routing stage's
+# layer adjustments.
+if {$mode eq "all"} {
+    set unguided 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && [llength [$net getGuides]] == 0} {
+            incr unguided
+        }
+    }
+    if {$unguided} {
+        puts "ECO route (all): $unguided signal nets have no guides; every net is routed globally again"
+        set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
+        set_global_routing_layer_adjustment M2 0.5
+        set_global_routing_layer_adjustment M3 0.35
+        set_global_routing_layer_adjustment M4-$signal_layer_top 0.2
+        global_route -verbose -congestion_report_file $prefix.all.congestion.rpt
+        step_done "global route of every net"
+    }
+}
+
 if {[dict size $listed] || $mode eq "all"} {
     detailed_route -output_drc $prefix.$mode.drc.rpt -droute_end_iter 30 -drc_report_iter_step 5 -verbose 1
     step_done "detailed route"
