@@ -547,14 +547,31 @@ on average gets buffers ahead of its clock pin until its mean is within 10 ps of
 that three quarters of the clock's registers reach. The runs record *cts-02* gives the trials
 behind these settings. Before balancing, a register that the tree builder left on a net that
 otherwise drives tree buffers moves to the nearest leaf buffer's net: the one such register in
-route-05 hung 44 um from its driver and had 62 ps of clock slew at TT against 60 ps.
+route-05 hung 44 um from its driver and had 62 ps of clock slew at TT against 60 ps. Then a
+register more than 40 um from its leaf buffer moves to the nearest leaf buffer of the same
+tree, when that one is less than half as far: sink clustering had left route-06's worst clock
+pin on a leaf net 164 um long, up to 88 um from its buffer and 2 to 13 um from another leaf of
+the same gate (54.7 ps at TT, 59.7 ps under the updated kit). In route-07 ten registers moved,
+and the worst clock pin slew was 49.2 ps at TT.
 
 
 Timing closure
 --------------
 
+Placement repairs slew, capacitance and setup at SS. After its electrical repair, each net of
+the scan-enable and test-mode trees with more than 16 end loads is split by location: the
+loads are halved across the longer side of their box until at most 16 are left, and each group
+gets a BUFx4 at its centre, while the repair's chain of repeaters stays as it is. The repair
+had driven 44 to 79 SE pins from one BUFx24, and routed on M2 and M3 such a net read up to 3.5
+times the slew of its placement estimate (339.0 ps at FF in route-06, against 320 ps); in
+route-07, 101 nets were split with 579 buffers, and the worst SE pin read 93.6 ps at FF.
+
 Timing repair runs after the tree and after global routing, at SS and FF together, with 30 ps
-of setup margin, and hold margins of 5 ps after the tree and 15 ps at global routing. The eco
+of setup margin, and hold margins of 5 ps after the tree and 22 ps at global routing. route-06
+lost 12.5 ps of hold on its port paths between global routing and extraction, which left its
+eco stage under 7 ps and made it add buffers and route every net again; with 22 ps, route-07's
+eco stage had +11.0 ps and changed only thresholds, at the cost of about 3,100 more hold
+buffers at global routing (4,154 there, runs/route-07-release). The eco
 stage then works on the routed database, on the routed wires extracted with the platform's
 rules. It first changes only thresholds, since an L cell and its SL twin have the same
 footprint and pins and so need no new wire: setup is repaired to 32 ps at SS by the resizer's
@@ -565,12 +582,13 @@ resizer: the resizer cannot work on top of the first session's swaps, whose nets
 are stale. Only the new and resized cells are legalized, and the nets on changed and swapped
 cells and the nets whose M1 to M3 wires cover them are listed. Up to 200 listed nets are routed
 over the standing wires; above that, or where that attempt fails, every signal net is routed
-again on the repaired guides. Threshold swaps alone are applied to the routed database in the
+again, after a global route of every net where the database lacks guides (the routing step
+keeps guides only for the nets it routes). Threshold swaps alone are applied to the routed database in the
 routing step's own session, since the repair session's global router would route the swapped
 cells' nets again and take their wires off, and that step fails if any signal net is left
 without wires. The final database, GDS and sign-off come from that stage. The stage does not
-repair what a full reroute itself changes: in route-06 one scan-enable net, left at 99% of its
-slew limit by placement's repair, went over it there.
+repair what a full reroute itself changes; in route-06 the full reroute took one scan-enable
+net over its slew limit, which the split above now prevents at its cause.
 
 Kit-update ECO
 --------------
@@ -649,36 +667,41 @@ drives that it keeps out of use anyway.
 ``make check-banned BANNED_DB=...`` counts the banned instances of a database or netlist and
 fails on any. The table gives them for three databases: the placed database of a checkout at
 commit b21f562, the global-route database of a development run at commit 110077d, and the final
-database of route-06, the ECO's start. Every banned instance is a smallest-drive SLVT cell that
+database of route-06, the ECO's first start, and that of route-07, the frozen layout. Every banned instance is a smallest-drive SLVT cell that
 timing repair chose; in route-06 most come from the eco stage's threshold swaps for setup
 (59 of its 65 resized cells changed threshold).
 
-=========================  ======  ============  ========
-banned cell                placed  global route  route-06
-=========================  ======  ============  ========
-``BUFx2_ASAP7_75t_SL``     2       4             4
-``OR4x1_ASAP7_75t_SL``     1       2             6
-``AND2x2_ASAP7_75t_SL``    0       1             2
-``OA21x2_ASAP7_75t_SL``    0       1             4
-``AO21x1_ASAP7_75t_SL``    0       0             2
-``OA22x2_ASAP7_75t_SL``    0       0             2
-``OR3x1_ASAP7_75t_SL``     0       0             2
-seven others, one each     0       0             7
-total                      3       8             29
-=========================  ======  ============  ========
+=========================  ======  ============  ========  ========
+banned cell                placed  global route  route-06  route-07
+=========================  ======  ============  ========  ========
+``BUFx2_ASAP7_75t_SL``     2       4             4         5
+``OR4x1_ASAP7_75t_SL``     1       2             6         2
+``AND2x2_ASAP7_75t_SL``    0       1             2         2
+``OA21x2_ASAP7_75t_SL``    0       1             4         1
+``AO21x1_ASAP7_75t_SL``    0       0             2         0
+``OA22x2_ASAP7_75t_SL``    0       0             2         0
+``OR3x1_ASAP7_75t_SL``     0       0             2         0
+seven others, one each     0       0             7         0
+total                      3       8             29        10
+=========================  ======  ============  ========  ========
 
-The seven others in route-06 are ``AND4x1``, ``AO222x2``, ``AO32x1``, ``AO33x2``, ``OA211x2``,
+route-07's eco stage needed two threshold swaps for setup where route-06's needed 65 cells
+resized, so it has fewer. The seven others in route-06 are ``AND4x1``, ``AO222x2``, ``AO32x1``, ``AO33x2``, ``OA211x2``,
 ``OA222x2`` and ``OR5x1``, one instance each.
 
 The frozen layout
 ~~~~~~~~~~~~~~~~~
 
-The layout that the ECO starts from is route-06's final database: the frozen RTL of commit
-8629706 built by the flow of commit 0b3d515 from a clean checkout (runs/route-06-release.rst).
-It is not a signed-off freeze. Its sign-off failed on the slew of one scan-enable net, whose
-fix needs another routing pass. From that commit on the RTL, constraints and flow scripts of
-the frozen design are kept as they are, so that ``make`` rebuilds the same database, until the
-fix of that net is made and the layout is frozen again.
+The frozen layout is route-07's final database: the frozen RTL of commit 8629706 built by the
+flow of commit 9234db9 from a clean checkout, signed off (SIGNOFF PASS, runs/route-07-release).
+Commit 9319a0f changed only the fallback of the eco stage's routing step, which route-07 did
+not take; make rebuilt the eco stage and the final views at that commit, and the final
+database, GDS, netlist, DEF and SPEF came out byte for byte the same. The kit-update ECO starts
+from this database. From commit 9319a0f on, the RTL, constraints and flow scripts of the frozen
+design are kept as they are, so that ``make`` rebuilds the same database.
+
+route-06 (flow of commit 0b3d515) was the ECO's first start (runs/eco-02); it was not signed
+off, on the slew of one scan-enable net.
 
 Sizing
 ------

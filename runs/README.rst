@@ -38,6 +38,7 @@ hold-01   40,987 cells    global route         +30.6     0    +13.3   0         
 route-05  40,987 cells    routed, streamed     +34.2     0    +10.2   0         0    43,060   6,393 um2
 route-06  40,987 cells    routed, streamed     +46.6     0    +8.5    0         0    43,072   6,394 um2
 eco-02    40,987 cells    ECO, signed off      +11.9     0    +8.8    0         0    43,076   6,395 um2
+route-07  40,987 cells    routed, streamed     +33.0     0    +11.0   0         0    46,710   6,766 um2
 ========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
 
 Records:
@@ -77,3 +78,6 @@ Records:
 - eco-02-kit-update.rst: the kit-update ECO on route-06's final database, before and after,
   SIGNOFF PASS for grimma_tc_eco with no banned instance, and the hand-off views of both
   designs.
+- route-07-release.rst: the frozen layout, signed off from a clean checkout: the scan-enable
+  nets split by location, far registers moved to a nearer leaf, 22 ps of hold at global
+  routing, and an eco stage that changed thresholds only (layout in route-07-layout.png).
