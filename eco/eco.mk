@@ -39,7 +39,11 @@ $(ECO_STAMPS)/repair: $(ECO_BUILD)/7_0_start.odb $(ECO_BUILD)/7_0_start.spef $(E
 		eco/eco.tcl flow/eco_nets.tcl flow/eco_repair.tcl flow/eco_route.tcl $(ECO_SDC) FORCE
 	$(eco_stamp)
 
-$(ECO_STAMPS)/final: $(ECO_BUILD)/7_1_eco.odb $(ECO_KIT) $(ECO_SCRIPTS) eco/finish.tcl eco/extract.tcl \
+$(ECO_STAMPS)/touchup: $(ECO_BUILD)/7_1_eco.odb $(ECO_KIT) $(ECO_SCRIPTS) eco/touchup.tcl eco/extract.tcl \
+		flow/eco_repair.tcl flow/eco_route.tcl $(ECO_SDC) FORCE
+	$(eco_stamp)
+
+$(ECO_STAMPS)/final: $(ECO_BUILD)/7_2_eco.odb $(ECO_KIT) $(ECO_SCRIPTS) eco/finish.tcl eco/extract.tcl \
 		eco/figures.tcl $(ECO_SDC) FORCE
 	$(eco_stamp)
 
@@ -67,6 +71,17 @@ $(ECO_BUILD)/7_1_eco.odb: $(ECO_STAMPS)/repair
 	$(call eco_route,7_1_eco,$(ECO_BUILD),KIT_DIR=$(KIT_DIR))
 	@cat $(ECO_BUILD)/7_1_eco.repair.txt $(ECO_BUILD)/7_1_eco.time
 	@cat $(ECO_BUILD)/7_1_eco_changes_*.time $(ECO_BUILD)/7_1_eco_all.time 2>/dev/null || true
+
+# Threshold round on the routed ECO (eco/touchup.tcl): its extraction with
+# the updated rules, threshold swaps alone for what the routing moved, and
+# the routing step, which applies them and routes no net.
+$(ECO_BUILD)/7_2_eco.odb: $(ECO_STAMPS)/touchup
+	$(ECO_ENV) EXTRACT_STAGE=7_1_eco $(OPENROAD_RUN) eco/extract.tcl > $(ECO_BUILD)/7_1_eco_extract.log 2>&1 \
+		|| { tail -n 20 $(ECO_BUILD)/7_1_eco_extract.log; exit 1; }
+	$(ECO_ENV) $(TIME) -o $(ECO_BUILD)/7_2_eco.time $(OPENROAD_RUN) eco/touchup.tcl > $(ECO_BUILD)/7_2_eco.log 2>&1 \
+		|| { tail -n 20 $(ECO_BUILD)/7_2_eco.log; exit 1; }
+	@grep 'ECO touch-up' $(ECO_BUILD)/7_2_eco.log
+	$(call eco_route,7_2_eco,$(ECO_BUILD),KIT_DIR=$(KIT_DIR))
 
 # Final database, DEF, netlist and SPEF, and the figures before and after.
 # The rules have one set of coefficients, so the SS and FF parasitics are

@@ -3,7 +3,8 @@
 source [file join [file dirname [info script]] setup.tcl]
 set_thread_count $threads
 
-read_db $build_dir/$eco_stage.odb
+# The routed ECO after its threshold round (eco/touchup.tcl)
+read_db $build_dir/7_2_eco.odb
 
 # No banned instance may remain
 set found [banned_instances]
