@@ -33,6 +33,10 @@ foreach corner {ss ff} {
 }
 step_done "parasitics"
 
+# The resizer's swaps call back into the global router (a crash without it);
+# its incremental routes are never written, since the database is copied.
+global_route -start_incremental
+
 # The same cells as the ECO's repair (eco/eco.tcl): the earlier stages'
 # choice less the banned cells
 set banned [banned_cells]
