@@ -700,6 +700,10 @@ database, GDS, netlist, DEF and SPEF came out byte for byte the same. The kit-up
 from this database. From commit 9319a0f on, the RTL, constraints and flow scripts of the frozen
 design are kept as they are, so that ``make`` rebuilds the same database.
 
+Release 1.0 is this frozen design: RTL 8629706 with the flow of commit 9319a0f, whose figures
+are route-07's (SIGNOFF PASS, and SIGNOFF PASS with ``--release``). The kit-update ECO on it
+(runs/eco-03) is outside the release.
+
 route-06 (flow of commit 0b3d515) was the ECO's first start (runs/eco-02); it was not signed
 off, on the slew of one scan-enable net.
 

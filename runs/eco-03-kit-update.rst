@@ -1,0 +1,65 @@
+eco-03: kit-update ECO on route-07, the frozen layout
+=====================================================
+
+Built by the same clean checkout as route-07 (runs/route-07-release.rst): ``make kit-eco`` ran
+within ``make signoff`` at commit 9234db9 and stopped in its full reroute (see Routing); it was
+run again by ``make kit-eco`` at commit 9319a0f, and its threshold round on the routed ECO
+(eco/touchup.tcl) was added at commits 10b144f and the one after it, when the rerouted ECO
+missed setup. ``make eco-signoff SIGNOFF_FLAGS=--record`` followed. The kit, the start figures
+and the repair sessions were not changed by those commits, so make's content stamps kept them.
+
+Before the repair
+-----------------
+
+route-07's final database timed under the updated kit with the constraints unchanged
+(build/grimma_tc_eco/7_0_start.figures.txt):
+
+=======================================  ===================  ====================
+figure                                   route-07, old kit    route-07, new kit
+=======================================  ===================  ====================
+banned instances                         --                   10
+worst setup slack, SS, func              +33.0 ps             +6.4 ps
+worst hold slack, FF, func and shift     +11.0 ps             +12.0 ps
+slew violations, SS and FF (each mode)   0 and 0              2 and 10
+capacitance and fanout violations        0                    0
+=======================================  ===================  ====================
+
+The banned instances are 5 ``BUFx2``, 2 ``AND2x2``, 2 ``OR4x1`` and 1 ``OA21x2``, all SLVT. The
+extra capacitance costs 26.6 ps of setup at SS. The slew misses are ``net5663`` (one BUFx10
+with 26 loads, 328.9 ps at FF) and a scan flop's output net (332.5 ps at SS), both set by their
+wires.
+
+Repair and routing
+------------------
+
+The threshold session left 12 pins over a slew limit, so the full repair followed: the 10 swaps
+to LVT twins, 5 buffers in the 4 slow nets and one cell sized up (estimates +6.6 ps setup,
++12.0 ps hold). With 38 nets on changed cells and 487 whose wires cover them, 525 nets were
+listed, above the stage's 200, so every signal net was to be routed again. At commit 9234db9
+that reroute wired only 5 nets, because route-07's final database keeps no guides for nets its
+eco stage did not route, and the routing step's check stopped on 48,690 nets without wires.
+Commit 9319a0f routes every net globally first in that case (37 s); the reroute then took
+4,018 s at 24.2 GB and left no violation.
+
+On the fresh extraction the rerouted ECO had -30.7 ps of setup at SS and +4.6 ps of hold at
+FF. The threshold round on it (eco/touchup.tcl, 149 s) made 14 threshold swaps for setup, to
++7.8 ps, and left hold at +4.6 ps at FF, under the ECO's 7 ps margin, which threshold swaps
+cannot raise; no wire was changed.
+
+After
+-----
+
+=======================================  ===================  ====================  ==============
+figure                                   route-07, old kit    route-07, new kit     ECO
+=======================================  ===================  ====================  ==============
+banned instances                         --                   10                    0
+worst setup slack, SS, func              +33.0 ps             +6.4 ps               +7.8 ps
+worst hold slack, FF, func               +11.0 ps             +12.0 ps              +4.6 ps
+slew violations, SS and FF               0 and 0              2 and 10              0 and 0
+cells added, swapped                     --                   --                    5, 24 (+1 sized up)
+nets routed again                        --                   --                    all (525 listed)
+=======================================  ===================  ====================  ==============
+
+The figures are the stage's own extraction (build/grimma_tc_eco/6_final.figures.txt). The hold
+slack of +4.6 ps at FF misses the 6 ps that the block keeps for flat timing at a top; it is
+listed in ``signoff/pending`` as the project's own item.
