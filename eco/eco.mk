@@ -18,13 +18,18 @@ define eco_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-# Extraction with the updated rules, then the figures of each mode
+# Extraction with the updated rules, then the figures of each mode and corner,
+# each in a session of its own as sign-off times them
 define eco_figures
 	$(ECO_ENV) EXTRACT_STAGE=$(1) $(OPENROAD_RUN) eco/extract.tcl > $(ECO_BUILD)/$(1)_extract.log 2>&1 \
 		|| { tail -n 20 $(ECO_BUILD)/$(1)_extract.log; exit 1; }
 	for mode in func shift; do \
-		$(ECO_ENV) FIGURES_STAGE=$(1) ECO_MODE=$$mode $(OPENROAD_RUN) eco/figures.tcl > $(ECO_BUILD)/$(1)_$$mode.log 2>&1 \
-			|| { tail -n 20 $(ECO_BUILD)/$(1)_$$mode.log; exit 1; }; \
+		for corner in ss ff; do \
+			$(ECO_ENV) FIGURES_STAGE=$(1) ECO_MODE=$$mode ECO_CORNER=$$corner $(OPENROAD_RUN) eco/figures.tcl \
+				> $(ECO_BUILD)/$(1)_$${mode}_$$corner.log 2>&1 \
+				|| { tail -n 20 $(ECO_BUILD)/$(1)_$${mode}_$$corner.log; exit 1; }; \
+		done; \
+		cat $(ECO_BUILD)/$(1).$$mode.ss.txt $(ECO_BUILD)/$(1).$$mode.ff.txt > $(ECO_BUILD)/$(1).$$mode.txt; \
 	done
 	cat $(ECO_BUILD)/$(1).banned.txt $(ECO_BUILD)/$(1).func.txt $(ECO_BUILD)/$(1).shift.txt > $(ECO_BUILD)/$(1).figures.txt
 endef

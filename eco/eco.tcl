@@ -15,13 +15,17 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 read_timing_views {ss ff}
 set ::clock_tree_built 1
-read_sdc $func_sdc
 set_wire_parasitics
 set prefix $build_dir/$eco_stage
 
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/$start_stage.spef
 }
+# The constraints after the parasitics, so that the port budgets' reference
+# pin (at_mean_arrival) is chosen on the extraction, as sign-off does; read
+# before them, it was chosen on placement estimates, and port paths read up
+# to 6 ps apart from sign-off's at FF (eco/figures.tcl).
+read_sdc $func_sdc
 step_done "parasitics"
 
 # Cells that repair may use: the earlier stages' choice less the banned

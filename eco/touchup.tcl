@@ -2,7 +2,8 @@
 #
 # Where the ECO's repair added cells and every signal net was routed again,
 # the new wires move timing: eco-03's full reroute left setup at -30.7 ps at
-# SS and hold at +4.6 ps at FF on the fresh extraction, from estimates of
+# SS and hold at +4.6 ps at FF on the fresh extraction (read with the
+# constraints ahead of the parasitics; sign-off read +10.3 ps), from estimates of
 # +6.6 ps and +12.0 ps. This round works on that routed database and its
 # extraction with the updated rules (7_1_eco.spef), by threshold swaps alone
 # (flow/eco_repair.tcl), which keep every wire: the swaps go to a list that
@@ -26,11 +27,15 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 read_timing_views {ss ff}
 set ::clock_tree_built 1
-read_sdc $func_sdc
 set_wire_parasitics
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/$routed_stage.spef
 }
+# The constraints after the parasitics, so that the port budgets' reference
+# pin (at_mean_arrival) is chosen on the extraction, as sign-off does; read
+# before them, it was chosen on placement estimates, and port paths read up
+# to 6 ps apart from sign-off's at FF (eco/figures.tcl).
+read_sdc $func_sdc
 step_done "parasitics"
 
 # The resizer's swaps call back into the global router (a crash without it);
