@@ -88,16 +88,19 @@ add.
 =================  ==========================  ==========================  =================
 design             VDD: worst drop             VSS: worst drop             left to the top
 =================  ==========================  ==========================  =================
-frozen, route-06   1.92% (13.4 mV), at the     1.75% (12.3 mV), at the     0.58% of the
-                   protection bank 1 macro     bundle macro 0              supply on VDD
-ECO, eco-02        1.76% (12.4 mV), at the     1.62% (11.4 mV), at the     0.74% of the
-                   protection bank 1 macro     bundle macro 0              supply on VDD
+frozen, route-07   1.92% (13.5 mV), at a       1.76% (12.3 mV), at a       0.58% of the
+                   protection bank macro       bundle store macro          supply on VDD
+                   (151.4, 235.0 um)           (30.8, 48.4 um)
+ECO, eco-03        1.77% (12.4 mV)             1.62% (11.4 mV)             0.73% of the
+                                                                           supply on VDD
 =================  ==========================  ==========================  =================
 
-The block takes 1.92% of the 2.5% on its worse rail at the workload's power (94.3 mW at TT,
-86.6 mW of it in the macros, at the powers that the statement of work gives them), so a top
-that holds the drop above the pads to 0.58% of the supply keeps the sum within 2.5% for either
-design. The ECO's lower figure on the same grid is not explained yet (see runs/eco-02).
+The figures are sign-off's ``ir`` check on each design's final database. The block takes 1.92%
+of the 2.5% on its worse rail at the workload's power (94.41 mW at TT in route-07, 86.62 mW of
+it in the macros, at the powers that the statement of work gives them; 94.48 mW in eco-03), so
+a top that holds the drop above the pads to 0.58% of the supply keeps the sum within 2.5% for
+either design. The ECO reads 0.15 points less on the same grid at nearly the same power; the
+cause was not looked into, so the top should budget for the frozen design's figure.
 
 
 Clocks and resets
@@ -127,21 +130,22 @@ Clock insertion delay
 
 The top balances its clocks to the block's registers with these delays, from the ``clk`` and
 ``pclk`` pins to the registers' clock pins, measured by the project's check_targets on the
-block's own final extraction (SPEF at SS and FF). The macros' clock pins see 308 ps at SS and
-198 ps at FF at the earliest, since each macro is clocked one buffer level ahead of the
-registers around it.
+block's own final extraction (SPEF at SS and FF). The macros' clock pins see 310.6 ps at SS and
+198.0 ps at FF at the earliest in route-07 (302.0 and 192.3 ps in eco-03), since each macro is
+clocked one buffer level ahead of the registers around it.
 
 ================  =====  ==========================  ==========================
 design            clock  SS: mean (range)            FF: mean (range)
 ================  =====  ==========================  ==========================
-frozen, route-06  clk    395.9 ps (373.5 to 440.6)   247.3 ps (231.5 to 285.4)
-frozen, route-06  pclk   104.6 ps (101.1 to 107.5)   59.8 ps (56.8 to 62.2)
-ECO, eco-02       clk    397.7 ps (374.4 to 444.2)   248.4 ps (232.0 to 288.0)
-ECO, eco-02       pclk   104.7 ps (101.3 to 107.5)   59.7 ps (56.9 to 62.1)
+frozen, route-07  clk    393.8 ps (371.2 to 440.0)   245.5 ps (228.6 to 285.2)
+frozen, route-07  pclk   104.5 ps (101.1 to 107.0)   59.6 ps (56.8 to 61.7)
+ECO, eco-03       clk    398.1 ps (371.4 to 454.8)   248.7 ps (230.2 to 295.5)
+ECO, eco-03       pclk   104.7 ps (101.2 to 108.1)   59.9 ps (56.8 to 62.8)
 ================  =====  ==========================  ==========================
 
-The clk tree misses the plan's 300 ps and 40 ps (the spread is 67.0 ps at SS, 69.8 ps in the
-ECO); it is listed as open in the README. The port budgets count from the mean arrival, so a top that balances its
+The clk tree misses the plan's 300 ps and 40 ps (the spread is 68.8 ps at SS and 56.6 ps at FF
+in route-07, 83.5 ps and 65.3 ps in eco-03, whose full reroute drew the clock nets again); it
+is listed as open in the README. The port budgets count from the mean arrival, so a top that balances its
 clock to the mean sees the budgets as given.
 
 
@@ -183,7 +187,7 @@ Scan
 
 The block has ``SCAN_CHAINS`` = 12 chains with ports ``scan_in[11:0]`` and ``scan_out[11:0]``
 on the south edge. Chains 0 to 10 hold the clk flops, 582 or 583 each, and chain 11 the 59 pclk
-flops (runs route-05 and route-06), and every chain shifts 647 bits in check_scan's flush. Each
+flops (check_scan on route-07 and eco-03), and every chain shifts 647 bits in check_scan's flush. Each
 clock gate's flops sit together on one chain, so that a shift rarely crosses from one branch of
 the clock tree into another. The chains are stitched by location
 after placement, so the RTL ties ``scan_out`` low and only the hand-off netlist has them
@@ -200,23 +204,24 @@ hold inside a block 4 to 6 ps worse than the block alone. Sign-off's worst hold 
 =================  ============  ============  ==================================================
 design             func, FF      shift, FF     worst path
 =================  ============  ============  ==================================================
-frozen, route-06   +8.5 ps       +8.5 ps       ``u_fill.inst_data[59]`` to
-                                               ``u_lookup.op_fields_held[3]/D``
-ECO, eco-02        +8.8 ps       +8.8 ps       the same path
+frozen, route-07   +11.0 ps      +11.0 ps      scan link ``u_protect`` bank 0 ``armed[136]`` to
+                                               bank 1 ``stage_tag[3]/SI``
+ECO, eco-03        +10.3 ps      +10.3 ps      scan link ``u_fetch_queue`` ``entry[234]`` of
+                                               entry 2 to ``u_tag_array.scrub_set[0]/SI``
 =================  ============  ============  ==================================================
 
-The early clock-to-output that the Liberty models leave out is 15 ps under the late one on
-``bundle_data[0]`` at SS (438.3 against 453.6 ps in route-06's read-back), so a top's hold
-check on the block's outputs through the models is optimistic by that much; flat timing with
-the netlist and SPEF has no such gap.
+The early clock-to-output that the Liberty models leave out is 17.3 ps under the late one on
+``bundle_data[0]`` at SS (435.9 against 453.2 ps in route-07's read-back) and 8.9 ps at FF, so
+a top's hold check on the block's outputs through the models is optimistic by that much; flat
+timing with the netlist and SPEF has no such gap.
 
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the frozen design (route-06) to ``build/grimma_tc/handoff/`` and those
-of the kit-update ECO (eco-02) to ``build/grimma_tc_eco/handoff/``; both were built and read
-back in that run's checkout, within 2 ps on every arc compared. Both sets come from the final routed
+``make handoff`` writes the views of the frozen design (route-07) to ``build/grimma_tc/handoff/``
+and those of the kit-update ECO (eco-03) to ``build/grimma_tc_eco/handoff/``; both were built
+and read back in that run's checkout, within 2 ps on every arc compared. Both sets come from the final routed
 database and the final extraction of their design, and the ECO's timing models are written with
 the updated kit's Liberty. Until the ECO has finished, ``make handoff HANDOFF_DESIGNS=grimma_tc``
 builds the frozen design's views alone. Each folder holds a ``manifest.txt`` with the checksum of

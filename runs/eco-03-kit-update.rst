@@ -73,7 +73,38 @@ with setup +7.8 ps at SS (``u_page_report.status_phase`` to ``out_gen[1]``), hol
 in both modes (a scan link into ``u_tag_array.scrub_set[0]``), worst data slew 295.6 ps at FF,
 worst clock pin slew 40.7 ps at TT, port skew 52.5 ps at SS, IR drop 1.77% (VDD) and 1.62% (VSS),
 94.48 mW, 46,715 cells, and the ``[frozen]`` checks passed (5 cells added, 25 resized). Sign-off's
-hold at FF (+10.3 ps) is 5.7 ps above the stage's own extraction (+4.6 ps); the cause was not
-looked into. ``signoff run --release`` and ``make handoff`` were not run on the ECO in this
-session, and the project's own checks after the sign-off (check_banned, check_targets,
-check_scan, check_xprop) were not read before this record was written.
+hold at FF (+10.3 ps) is 5.7 ps above the stage's own extraction (+4.6 ps); see Own figures
+against sign-off's below. The project's own checks after the sign-off: check_banned found no
+banned instance, check_scan flushed all 12 chains, and check_targets missed only the clock
+tree (clk 398.1 ps mean at SS, 371.4 to 454.8 ps, spread 83.5 ps; 248.7 ps and 65.3 ps at FF).
+
+Release run and hand-off views
+------------------------------
+
+In the same checkout, brought to commit cb1309c (records and documents only; make's content
+stamps kept every stage), ``signoff run signoff/grimma_tc_eco.toml --release`` ran on the
+ECO's final database into a folder of its own and ended::
+
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS grimma_tc_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+``make handoff HANDOFF_DESIGNS=grimma_tc_eco`` then built the ECO's views and read them back:
+12 arcs within 2.0 ps at SS and at FF, pins agreeing. The early clock-to-output that the model
+leaves out is 17.1 ps under the late one on ``bundle_data[0]`` at SS (441.6 against 458.7 ps)
+and 9.1 ps at FF.
+
+Own figures against sign-off's
+------------------------------
+
+The 5.7 ps gap in hold has one cause, found by timing the final database in sessions that
+differ only in the order of reading: the constraints choose the port budgets' reference pin
+(``at_mean_arrival``) from the parasitics present when they are read. The ECO's sessions read
+the constraints before the extraction, so the pin was chosen on placement estimates, and every
+input port path moved with it. Read in that order, the worst hold at FF is +4.6 ps, on
+``fill_line_data[253]`` to ``u_fill.line_data[253]``; with the extraction read first, in a
+session with only FF loaded, it is +10.30 ps, sign-off's figure, and setup at SS stays +7.77 ps.
+With both corners loaded and the extraction first, that port path reads 0.56 ps from the
+FF-only session. Commit d5e5de0 reads the extraction first in every ECO session and takes the
+ECO's figures in one session a mode and corner. The frozen flow's own extraction reports and
+eco stage read in the old order; they stay as they are, since the frozen flow is kept
+unchanged, and route-07's worst hold lies on an internal path, where both orders agree.
