@@ -211,8 +211,8 @@ ECO, eco-03        +10.3 ps      +10.3 ps      scan link ``u_fetch_queue`` ``ent
 =================  ============  ============  ==================================================
 
 The early clock-to-output that the Liberty models leave out is 17.3 ps under the late one on
-``bundle_data[0]`` at SS (435.9 against 453.2 ps in route-07's read-back) and 8.9 ps at FF, so
-a top's hold check on the block's outputs through the models is optimistic by that much; flat
+``bundle_data[0]`` at SS (435.9 against 453.2 ps in route-07's read-back) and 8.9 ps at FF,
+and 17.1 ps and 9.1 ps in eco-03's (441.6 against 458.7 ps at SS), so a top's hold check on the block's outputs through the models is optimistic by that much; flat
 timing with the netlist and SPEF has no such gap.
 
 

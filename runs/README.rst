@@ -39,6 +39,7 @@ route-05  40,987 cells    routed, streamed     +34.2     0    +10.2   0         
 route-06  40,987 cells    routed, streamed     +46.6     0    +8.5    0         0    43,072   6,394 um2
 eco-02    40,987 cells    ECO, signed off      +11.9     0    +8.8    0         0    43,076   6,395 um2
 route-07  40,987 cells    routed, streamed     +33.0     0    +11.0   0         0    46,710   6,766 um2
+eco-03    40,987 cells    ECO, signed off      +7.8      0    +10.3   0         0    46,715   6,766 um2
 ========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
 
 Records:
@@ -81,3 +82,6 @@ Records:
 - route-07-release.rst: the frozen layout, signed off from a clean checkout: the scan-enable
   nets split by location, far registers moved to a nearer leaf, 22 ps of hold at global
   routing, and an eco stage that changed thresholds only (layout in route-07-layout.png).
+- eco-03-kit-update.rst: the kit-update ECO on route-07's final database, before and after, its
+  full reroute and threshold round, SIGNOFF PASS and the release run for grimma_tc_eco, its
+  hand-off views, and the cause of the gap between its own hold figure and sign-off's.
