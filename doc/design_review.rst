@@ -43,7 +43,8 @@ A row stays *open* until a run that covers it has passed, and its status names t
        when every request that read the old word has read its bundles, and the next line
        waits for that.
      - ``test=fill_order``, pipeline model (``make model``)
-     - bench run passes (CI of commit 97c18b3); model result in *Protocol models*
+     - closed: the run passes in the sign-off bench check (CI of commit 97c18b3), and the
+       models named pass in ``make model`` at commit 46d8965 (*Protocol models*, section Results)
    * - S3
      - Eight bumps return a page to an entry's generation and the entry hits again. Two
        stores a cycle apart could also bump twice for one arming, and a stale install landing
@@ -53,7 +54,8 @@ A row stays *open* until a run that covers it has passed, and its status names t
        against the armed flag and current generation. Bumps are counted from the start of
        the last completed scrub, a scrub starts at 3, and arms and retires wait at 6.
      - ``test=wrap``, message and pipeline models (``make model``)
-     - bench run passes (CI of commit 97c18b3); model result in *Protocol models*
+     - closed: the run passes in the sign-off bench check (CI of commit 97c18b3), and the
+       models named pass in ``make model`` at commit 46d8965 (*Protocol models*, section Results)
    * - S4
      - A core reset alone comes while L2 holds an install. The install is taken after the tag
        clear, when every page is unarmed at generation 0, and becomes a live entry on an

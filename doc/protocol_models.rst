@@ -214,8 +214,10 @@ same cycle (counterexample 4).
 Results
 -------
 
-These are the figures of the last ``make model`` run, which took 5 min 33 s in all with the
-compiles, on 8 threads of a machine shared with place and route jobs.
+These are the figures of the last ``make model`` run, at commit 46d8965 with
+``MODEL_THREADS=6``, which took about 9 minutes in all with the compiles, on a machine shared
+with a detailed routing job of eight threads. Every run printed "No error found", with the
+same state counts as the earlier run on 8 threads.
 
 .. list-table::
    :header-rows: 1
@@ -227,19 +229,19 @@ compiles, on 8 threads of a machine shared with place and route jobs.
      - result
    * - messages
      - 10,095,946
-     - 135
+     - 236
      - pass, liveness proved
    * - pipeline STORE_LOOP
      - 1,076,808
-     - 5
+     - 7
      - pass
    * - pipeline GENERATIONS
      - 14,678,780
-     - 137
+     - 223
      - pass
    * - pipeline BUNDLES
      - 4,539,768
-     - 36
+     - 67
      - pass
 
 
