@@ -210,8 +210,8 @@ ECO, eco-03        +10.3 ps      +10.3 ps      scan link ``u_fetch_queue`` ``ent
                                                entry 2 to ``u_tag_array.scrub_set[0]/SI``
 =================  ============  ============  ==================================================
 
-The early clock-to-output that the Liberty models leave out is 17.3 ps under the late one on
-``bundle_data[0]`` at SS (435.9 against 453.2 ps in route-07's read-back) and 8.9 ps at FF,
+The early clock-to-output that the Liberty models leave out is 17.0 ps under the late one on
+``bundle_data[0]`` at SS (435.9 against the model's 452.9 ps in route-07's read-back) and 8.9 ps at FF,
 and 17.1 ps and 9.1 ps in eco-03's (441.6 against 458.7 ps at SS), so a top's hold check on the block's outputs through the models is optimistic by that much; flat
 timing with the netlist and SPEF has no such gap.
 
@@ -220,8 +220,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the frozen design (route-07) to ``build/grimma_tc/handoff/``
-and those of the kit-update ECO (eco-03) to ``build/grimma_tc_eco/handoff/``; both were built
-and read back in that run's checkout, within 2 ps on every arc compared. Both sets come from the final routed
+and those of the kit-update ECO (eco-03) to ``build/grimma_tc_eco/handoff/``. Both sets were
+built and read back in the checkout of release-1.0, within 2 ps on every arc compared, and
+have the same checksums as those built in route-07's checkout, apart from the GDS and SPEF,
+which carry the time of writing. Both sets come from the final routed
 database and the final extraction of their design, and the ECO's timing models are written with
 the updated kit's Liberty. Until the ECO has finished, ``make handoff HANDOFF_DESIGNS=grimma_tc``
 builds the frozen design's views alone. Each folder holds a ``manifest.txt`` with the checksum of

@@ -700,9 +700,11 @@ database, GDS, netlist, DEF and SPEF came out byte for byte the same. The kit-up
 from this database. From commit 9319a0f on, the RTL, constraints and flow scripts of the frozen
 design are kept as they are, so that ``make`` rebuilds the same database.
 
-Release 1.0 is this frozen design: RTL 8629706 with the flow of commit 9319a0f, whose figures
-are route-07's (SIGNOFF PASS, and SIGNOFF PASS with ``--release``). The kit-update ECO on it
-(runs/eco-03) is outside the release.
+Release 1.0 is this frozen design and its kit-update ECO: RTL 8629706 with the flow and the
+ECO scripts of commit d5e5de0. Its figures are route-07's and eco-03's, which a clean-checkout
+``make signoff`` at that commit rebuilt (runs/release-1.0): the frozen design byte for byte
+(the SPEF's date line and the GDS's time stamps apart), and the ECO's final database, netlist and DEF byte for byte as well. Both designs end
+SIGNOFF PASS there, and ``signoff run --release`` ends SIGNOFF PASS for both.
 
 route-06 (flow of commit 0b3d515) was the ECO's first start (runs/eco-02); it was not signed
 off, on the slew of one scan-enable net.

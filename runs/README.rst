@@ -40,6 +40,8 @@ route-06  40,987 cells    routed, streamed     +46.6     0    +8.5    0         
 eco-02    40,987 cells    ECO, signed off      +11.9     0    +8.8    0         0    43,076   6,395 um2
 route-07  40,987 cells    routed, streamed     +33.0     0    +11.0   0         0    46,710   6,766 um2
 eco-03    40,987 cells    ECO, signed off      +7.8      0    +10.3   0         0    46,715   6,766 um2
+rel-1.0   40,987 cells    both, released       +33.0     0    +11.0   0         0    46,710   6,766 um2
+          (ECO)           ECO, released        +7.8      0    +10.3   0         0    46,715   6,766 um2
 ========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
 
 Records:
@@ -85,3 +87,5 @@ Records:
 - eco-03-kit-update.rst: the kit-update ECO on route-07's final database, before and after, its
   full reroute and threshold round, SIGNOFF PASS and the release run for grimma_tc_eco, its
   hand-off views, and the cause of the gap between its own hold figure and sign-off's.
+- release-1.0.rst: both designs rebuilt by one clean-checkout ``make signoff`` at commit
+  d5e5de0, byte for byte the same as route-07 and eco-03, their release runs and hand-off views.
