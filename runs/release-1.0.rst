@@ -27,7 +27,7 @@ The sign-off command ran with ``--record`` and ended::
 
 and wrote the same figures as route-07's into ``runs/signoff.csv`` (the file did not change).
 The project's checks: check_floorplan met (utilization 51.92%, aspect 1.600, M7 reserved
-33.0%); check_scan flushed 12 chains of 582 or 583 flops and one of 59, 647 bits each;
+33.0%); check_scan flushed all 12 chains (11 of 582 or 583 flops and one of 59), 647 bits each;
 check_xprop passed; check_targets found 46,710 placed cells (+3.8%) and missed only the clock
 tree: clk 393.8 ps mean at SS (371.2 to 440.0 ps), spread 68.8 ps; 245.5 ps and 56.6 ps at FF.
 
