@@ -603,12 +603,40 @@ design, so the banned instances should all be smallest-drive SLVT cells left by 
 The ECO script reads the frozen routed database, extracts it with the updated rules and swaps
 every banned instance for its nearest allowed cell: its LVT twin where the kit allows one,
 which keeps the footprint and pins, or else the next drive of its family. It then repairs
-under the new capacitance as the frozen eco stage does, threshold swaps first and buffers or
-sizes only for what they leave, routes the changes and writes a new GDS. The frozen RTL and scripts
-stay as they are, so ``make`` still rebuilds the frozen database. The ECO has its own sign-off
-configuration, ``grimma_tc_eco``, with the same limits, the updated platform and extraction
-rules and a ``[frozen]`` table. A project check counts the banned instances, and the run
+under the new capacitance without moving any cell of the frozen database: threshold swaps
+first; then, for a net still over its slew or capacitance limit, its driver sized up in place
+where the larger footprint fits into the filler to its right; then buffers, each put into the
+filler sites nearest the centre of the loads that it takes over, with only the fillers under it
+taken out. Only the nets of new and resized cells are routed, with every other wire held as it
+was signed off (see Routing the changes below), and a new GDS is written. The frozen RTL and
+scripts stay as they are, so ``make`` still rebuilds the frozen database. The ECO has its own
+sign-off configuration, ``grimma_tc_eco``, with the same limits, the updated platform and
+extraction rules and a ``[frozen]`` table that keeps the placement as well as the ports, pins,
+outline, logic and clock tree. A project check counts the banned instances, and the run
 records give the figures before and after.
+
+A threshold swap needs no new wire because the LVT and SLVT LEF macros of a family are the same
+but for their implant layers. ``eco/compare_footprints.py`` compares them: on the installed
+platform, all 212 families have the same size, site, symmetry, pins (direction, use and every
+shape) and obstructions on M1, V1 and M2; only the ``LVTN``/``LVTP`` and ``SLVTN``/``SLVTP``
+shapes differ. The ECO runs it on the cells of every swap that it makes, and ``make
+test-eco-checks`` shows it failing on an SLVT LEF with one pin shape of ``BUFx10`` moved.
+
+Routing the changes
+~~~~~~~~~~~~~~~~~~~
+
+OpenROAD's detailed router, given a routed database, also moves wires of nets that it was not
+asked to route, clock trunks included, whatever their wire type. The ECO's routing step
+(``eco/route.tcl``) therefore routes in a scratch session read from the repaired database's
+DEF, in which every net not to be routed has its wires as special wires, which the router keeps
+as fixed shapes of their nets. The listed nets are routed there, globally and in detail; their
+wires are read out with OpenROAD's wire decoder and encoded again on the same nets of the
+repaired database, whose other wires are never taken off. The step then compares every net's
+wires with the frozen database's shape for shape and stops if a net that it did not route
+changed. An attempt that ends with violations adds the held nets named in the router's report,
+and one that stops at a pin without an access point (DRT-1231) adds the nets whose wires lie on
+that pin; after three failed attempts, and only then, every signal net is routed again, and the
+step prints why.
 
 The kit update as applied
 ~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -41,7 +41,11 @@ $(ECO_STAMPS)/start: $(ECO_START) $(ECO_KIT) $(ECO_SCRIPTS) eco/extract.tcl eco/
 	$(eco_stamp)
 
 $(ECO_STAMPS)/repair: $(ECO_BUILD)/7_0_start.odb $(ECO_BUILD)/7_0_start.spef $(ECO_KIT) $(ECO_SCRIPTS) \
-		eco/eco.tcl flow/eco_nets.tcl flow/eco_repair.tcl flow/eco_route.tcl $(ECO_SDC) FORCE
+		eco/eco.tcl eco/place.tcl flow/eco_repair.tcl $(ECO_SDC) FORCE
+	$(eco_stamp)
+
+$(ECO_STAMPS)/route: $(ECO_BUILD)/7_1_eco_repaired.odb $(ECO_BUILD)/7_0_start.odb $(ECO_KIT) $(ECO_SCRIPTS) \
+		eco/route.tcl eco/held.tcl flow/eco_nets.tcl flow/eco_route.tcl FORCE
 	$(eco_stamp)
 
 $(ECO_STAMPS)/touchup: $(ECO_BUILD)/7_1_eco.odb $(ECO_KIT) $(ECO_SCRIPTS) eco/touchup.tcl eco/extract.tcl \
@@ -60,22 +64,55 @@ $(ECO_BUILD)/7_0_start.figures.txt: $(ECO_STAMPS)/start
 	@cat $@
 $(ECO_BUILD)/7_0_start.odb $(ECO_BUILD)/7_0_start.spef: $(ECO_BUILD)/7_0_start.figures.txt ;
 
-# Swaps and repair, then routing of the changes over the standing wires, as
-# in the frozen eco stage: threshold swaps first, which need no routing, then
-# one attempt at the changed nets, and every signal net again only where
-# that fails, with the reason printed.
-$(ECO_BUILD)/7_1_eco.odb: $(ECO_STAMPS)/repair
-	@rm -f $(ECO_BUILD)/7_1_eco_full.log $(ECO_BUILD)/7_1_eco_full.time
+# Swaps and repair, moving no standing cell (eco/eco.tcl)
+$(ECO_BUILD)/7_1_eco_repaired.odb: $(ECO_STAMPS)/repair
+	@rm -f $(ECO_BUILD)/7_1_eco.swaps $(ECO_BUILD)/7_1_eco.full
 	$(ECO_ENV) $(TIME) -o $(ECO_BUILD)/7_1_eco.time $(OPENROAD_RUN) eco/eco.tcl > $(ECO_BUILD)/7_1_eco.log 2>&1 \
 		|| { tail -n 20 $(ECO_BUILD)/7_1_eco.log; exit 1; }
-	@if [ -f $(ECO_BUILD)/7_1_eco.full ]; then \
-		echo "kit-eco: $$(cat $(ECO_BUILD)/7_1_eco.full); the full repair follows"; \
-		$(ECO_ENV) ECO_REPAIR=full $(TIME) -o $(ECO_BUILD)/7_1_eco_full.time $(OPENROAD_RUN) eco/eco.tcl \
-			> $(ECO_BUILD)/7_1_eco_full.log 2>&1 || { tail -n 20 $(ECO_BUILD)/7_1_eco_full.log; exit 1; }; \
-	fi
-	$(call eco_route,7_1_eco,$(ECO_BUILD),KIT_DIR=$(KIT_DIR))
 	@cat $(ECO_BUILD)/7_1_eco.repair.txt $(ECO_BUILD)/7_1_eco.time
-	@cat $(ECO_BUILD)/7_1_eco_changes_*.time $(ECO_BUILD)/7_1_eco_all.time 2>/dev/null || true
+	python3 eco/compare_footprints.py $(KIT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(KIT_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --cells $$(cat $(ECO_BUILD)/7_1_eco.swapped_cells)
+
+# Routing of the changed nets with every other wire held (eco/route.tcl), in
+# up to ECO_HELD_ATTEMPTS attempts: each one that stops adds the nets that
+# the router found in its way (from its violation report) or the nets over a
+# pin that it could not reach (DRT-1231), by name, to the next. Only if every
+# attempt fails are all signal nets routed again (flow/eco_route.tcl), and
+# the reason is printed.
+ECO_HELD_ATTEMPTS := 1 2 3
+ECO_ROUTE_ENV = $(ECO_ENV) ECO_STAGE=7_1_eco
+ECO_ROUTE_RUN = $(OPENROAD_RUN) eco/route.tcl
+$(ECO_BUILD)/7_1_eco.odb: $(ECO_STAMPS)/route
+	@rm -f $(ECO_BUILD)/7_1_eco.odb $(ECO_BUILD)/7_1_eco.blocked $(ECO_BUILD)/7_1_eco.in_way \
+		$(ECO_BUILD)/7_1_eco_held_*.log $(ECO_BUILD)/7_1_eco_held_*.time $(ECO_BUILD)/7_1_eco_all.log $(ECO_BUILD)/7_1_eco_all.time
+	@routed=0; for attempt in $(ECO_HELD_ATTEMPTS); do \
+		log=$(ECO_BUILD)/7_1_eco_held_$$attempt; \
+		$(ECO_ROUTE_ENV) ECO_ROUTE_STEP=prepare $(ECO_ROUTE_RUN) > $$log.prepare.log 2>&1 || { tail -n 20 $$log.prepare.log; exit 1; }; \
+		grep 'ECO route prepare' $$log.prepare.log; \
+		if $(ECO_ROUTE_ENV) ECO_ROUTE_STEP=scratch $(TIME) -o $$log.time $(ECO_ROUTE_RUN) > $$log.log 2>&1; then \
+			$(ECO_ROUTE_ENV) ECO_ROUTE_STEP=splice $(ECO_ROUTE_RUN) > $$log.splice.log 2>&1 || { tail -n 20 $$log.splice.log; exit 1; }; \
+			echo "eco route: attempt $$attempt routed the changes with every other wire held"; cat $$log.time; \
+			routed=1; break; \
+		fi; \
+		pin=$$(grep 'DRT-1231' $$log.log | grep -o '[^ ]*/[^ ().]*' | head -n 1); \
+		if [ -n "$$pin" ]; then \
+			echo "eco route: attempt $$attempt stopped at $$pin without an access point (DRT-1231)"; \
+			echo "$$pin" >> $(ECO_BUILD)/7_1_eco.blocked; \
+		elif [ -s $(ECO_BUILD)/7_1_eco.in_way ]; then \
+			echo "eco route: attempt $$attempt left violations with $$(grep -c . $(ECO_BUILD)/7_1_eco.in_way) held nets in them"; \
+			grep 'ECO route scratch' $$log.log | tail -n 1; \
+		else \
+			echo "eco route: attempt $$attempt failed with no held net or blocked pin to add:"; \
+			grep 'ERROR\|^Error' $$log.log | tail -n 3; break; \
+		fi; \
+	done; \
+	if [ $$routed = 0 ]; then \
+		echo "eco route: the changes could not be routed with the other wires held; every signal net is routed again"; \
+		$(ECO_ENV) ECO_STAGE=7_1_eco ECO_ROUTE=all $(TIME) -o $(ECO_BUILD)/7_1_eco_all.time $(OPENROAD_RUN) flow/eco_route.tcl \
+			> $(ECO_BUILD)/7_1_eco_all.log 2>&1 || { tail -n 20 $(ECO_BUILD)/7_1_eco_all.log; exit 1; }; \
+		cat $(ECO_BUILD)/7_1_eco_all.time; \
+	fi
+	@cat $(ECO_BUILD)/7_1_eco.route.txt 2>/dev/null || true
 
 # Threshold round on the routed ECO (eco/touchup.tcl): its extraction with
 # the updated rules, threshold swaps alone for what the routing moved, and

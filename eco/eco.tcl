@@ -1,12 +1,19 @@
-# Repair of the frozen grimma_tc under the updated kit
+# Repair of the frozen grimma_tc under the updated kit, moving no standing cell
 #
 # Every banned instance is swapped for the nearest allowed cell of its
 # function, then slew, capacitance, setup and hold are repaired on the
-# parasitics extracted with the updated rules. Only new and resized cells
-# move, and the nets to route again are listed for flow/eco_route.tcl.
+# parasitics extracted with the updated rules. No cell of the frozen
+# database moves: a threshold swap keeps its footprint and pins (the LVT and
+# SLVT LEF macros of every family are the same but for their implant
+# layers: eco/compare_footprints.py), a driver is sized up only where the
+# larger footprint fits into the filler to its right, and a new buffer goes
+# into the filler or free sites nearest the centre of the loads that it
+# takes over, with only the fillers under it taken out. The nets of new and
+# resized cells are listed for the routing step (eco/route.tcl), which routes
+# them with every other wire held.
 
 source [file join [file dirname [info script]] setup.tcl]
-source $flow_dir/eco_nets.tcl
+source $eco_dir/place.tcl
 set_thread_count $threads
 set start [clock seconds]
 
@@ -40,14 +47,13 @@ unset_dont_use [get_lib_cells $repair_allowed]
 set_dont_use [get_lib_cells $banned]
 unset_case_analysis [get_ports scan_en]
 
-# Placement before the repair: name, master and location of every cell
-remove_fillers
+# Placement before the repair: name, master and location of every cell,
+# fillers included, which stay where they are
 set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-global_route -start_incremental
 
 # Swaps of the banned instances
 # A cell may replace a banned one if the kit does not bar it and repair may
@@ -167,171 +173,289 @@ set slew_margin_pct 5
 set setup_margin_ps 5
 set hold_margin_ps 7
 
-# Two rounds, each in a session of its own (ECO_REPAIR):
-# - threshold: threshold swaps only, which keep every wire
-#   (flow/eco_repair.tcl). If they leave a slew or capacitance violation,
-#   setup under its margin or hold under its margin, the session writes
-#   $prefix.full with the reason and stops, and the stage runs again:
-# - full: from the routed database again, slew and capacitance with a small
-#   margin, setup and hold, with every move of the resizer (threshold swaps
-#   first among them). The resizer cannot repair on top of the first round's
-#   swaps, since their nets' global routes are stale (RSZ-0074 in route-06).
 source $flow_dir/eco_repair.tcl
-set repair_mode [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "threshold"}]
-if {$repair_mode eq "threshold"} {
-    file delete $prefix.full
-    set metal_free [metal_free_repair $setup_margin_ps allowed]
-    set metal_free_lines {}
-    dict for {key value} $metal_free {
-        lappend metal_free_lines [format "ECO threshold round %-18s %s" $key $value]
+
+# The faster twin of each violating net's driver first, which keeps every
+# wire (flow/eco_repair.tcl)
+set first_electrical [llength [electrical_violators]]
+set first_swaps [swap_electrical_drivers [electrical_violators] allowed]
+puts "ECO electrical: $first_electrical pins over a limit, $first_swaps drivers swapped to their SLVT twins"
+
+eco_place::init $block
+set dbu [$block getDbUnitsPerMicron]
+
+# Nets with a pin over its slew or capacitance limit, each with its driver
+proc violating_nets {} {
+    set nets {}
+    foreach pin_name [electrical_violators] {
+        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net]} {
+            dict set nets [get_full_name $net] 1
+        }
     }
-    puts [join $metal_free_lines \n]
-    step_done "threshold round"
-    set left {}
-    if {[dict get $metal_free electrical_after] > 0} {
-        lappend left "[dict get $metal_free electrical_after] pins over a slew or capacitance limit"
-    }
-    if {[dict get $metal_free setup_ss] < $setup_margin_ps} {
-        lappend left [format "setup %.1f ps at SS, under %d ps" [dict get $metal_free setup_ss] $setup_margin_ps]
-    }
-    if {[dict get $metal_free hold_ff] < $hold_margin_ps} {
-        lappend left [format "hold %.1f ps at FF, under %d ps" [dict get $metal_free hold_ff] $hold_margin_ps]
-    }
-    if {[llength $left]} {
-        set full_file [open $prefix.full w]
-        puts $full_file "threshold swaps left: [join $left {, }]"
-        close $full_file
-        puts "ECO: threshold swaps left [join $left {, }]; the full repair follows in a session of its own"
-        exit 0
-    }
-} elseif {$repair_mode eq "full"} {
-    set metal_free_lines {}
-    repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
-    step_done "electrical repair"
-    repair_timing -setup -setup_margin $setup_margin_ps
-    step_done "setup repair"
-    repair_timing -hold -hold_margin $hold_margin_ps
-    step_done "hold repair"
-} else {
-    error "ECO_REPAIR is $repair_mode: threshold or full"
+    return [dict keys $nets]
 }
 
-# A threshold swap keeps the cell's footprint and pins, so it needs no new
-# wires; only new and resized cells move, and the rest is locked while they
-# are legalized.
+proc net_driver_inst {net_name} {
+    set net [get_nets [string map {[ \\[ ] \\]} $net_name]]
+    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {[llength $drivers] != 1} {
+        return "NULL"
+    }
+    return [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
+}
+
+# Larger drives of a cell's family that repair may use, smallest first,
+# the cell's own threshold before the other
+proc larger_drives {master_name} {
+    global db
+    if {![regexp {^(.*?)(x\d+p\d+|xp\d+|x\d+)(f|DC)?_ASAP7_75t_(L|SL|R)$} $master_name -> family drive_text variant vt]} {
+        return {}
+    }
+    set drive [drive_strength $drive_text]
+    set found {}
+    foreach lib [$db getLibs] {
+        foreach master [$lib getMasters] {
+            set other [$master getName]
+            if {![regexp "^${family}(x\\d+p\\d+|xp\\d+|x\\d+)(f|DC)?_ASAP7_75t_(L|SL)\$" $other -> other_drive_text other_variant other_vt]
+                || ![allowed $other]} {
+                continue
+            }
+            set other_drive [drive_strength $other_drive_text]
+            if {$other_drive > $drive} {
+                lappend found [list $other_drive [expr {$other_vt ne $vt}] $other]
+            }
+        }
+    }
+    return [lmap entry [lsort -index 0 -real [lsort -index 1 -integer $found]] {lindex $entry 2}]
+}
+
+# Electrical repair: each violating net's driver is first sized up in place,
+# to the smallest larger drive that fits and clears the net, on the
+# extraction alone; a register is not sized, since its clock net would be
+# routed again (in a first run, SDFHx2 to SDFHx3 took one leaf net of the
+# clock tree into the routing). A net still over a limit then gets a buffer for its
+# loads at least as far from the driver as the nearest one over its limit,
+# put on the free sites nearest their centre and sized up in place until the
+# net clears. (The resizer's own buffering cannot serve: with the standing
+# cells held by dont_touch it may not reconnect their pins, RSZ-3006.)
+set resized_lines {}
+set electrical_left [violating_nets]
+foreach net_name $electrical_left {
+    set inst [net_driver_inst $net_name]
+    if {$inst eq "NULL" || ![dict exists $placed [$inst getName]]} {
+        continue
+    }
+    # A cell on a clock net is not sized: its clock pin would move, and the
+    # clock net's wires with it
+    set on_clock 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+            set on_clock 1
+        }
+    }
+    if {$on_clock} {
+        lappend resized_lines [format "ECO size %-40s not sized: its clock pin is on a clock net" [$inst getName]]
+        continue
+    }
+    set original [$inst getMaster]
+    foreach candidate [larger_drives [$original getName]] {
+        set master [$db findMaster $candidate]
+        if {![eco_place::fits_in_place $inst $master]} {
+            lappend resized_lines [format "ECO size %-40s %-24s does not fit in place" [$inst getName] $candidate]
+            continue
+        }
+        $inst swapMaster $master
+        if {$net_name ni [violating_nets]} {
+            $inst swapMaster $original
+            eco_place::resize_in_place $block $inst $master
+            lappend resized_lines [format "ECO size %-40s %s -> %s in place, clears %s" [$inst getName] [$original getName] $candidate $net_name]
+            break
+        }
+        $inst swapMaster $original
+        lappend resized_lines [format "ECO size %-40s %-24s fits but leaves %s over its limit" [$inst getName] $candidate $net_name]
+    }
+}
+puts [join $resized_lines \n]
+step_done "sizing in place"
+
+# The incremental global router gives the resizer's estimates for the nets
+# that it changes. It starts after the trials of sizing in place, whose
+# footprints, tried and taken back, would leave it stale global routes
+# (RSZ-0074 on the input net of a driver tried at four sizes). Its end, which would route those nets again and take the
+# wires off every net on a changed cell, is never reached: this session
+# writes its database with every standing wire, and the routing step takes
+# off only the wires of the nets that it routes.
+global_route -start_incremental
+step_done "global route"
+
+
+set buffer_lines {}
+set buffer_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set buffer_index 0
+proc pin_centre {pin} {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+foreach net_name [violating_nets] {
+    set net [get_nets [string map {[ \\[ ] \\]} $net_name]]
+    set driver [get_pins -of_objects $net -filter "direction==output"]
+    if {[llength $driver] != 1} {
+        error "ECO buffer: $net_name has [llength $driver] drivers"
+    }
+    lassign [pin_centre $driver] dx dy
+    # The loads at least as far from the driver as the nearest one over its
+    # limit go to the buffer
+    set violating {}
+    foreach pin_name [electrical_violators] {
+        dict set violating $pin_name 1
+    }
+    set loads {}
+    set nearest {}
+    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
+        lassign [pin_centre $pin] x y
+        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+        lappend loads [list $pin $distance $x $y]
+        if {[dict exists $violating [get_full_name $pin]] && ($nearest eq "" || $distance < $nearest)} {
+            set nearest $distance
+        }
+    }
+    if {$nearest eq ""} {
+        # Over a limit at the driver: the half of the loads farther away
+        set sorted [lsort -real -index 1 $loads]
+        set nearest [lindex $sorted [expr {[llength $sorted] / 2}] 1]
+    }
+    set group {}
+    set sx 0
+    set sy 0
+    foreach load $loads {
+        lassign $load pin distance x y
+        if {$distance >= $nearest} {
+            lappend group $pin
+            incr sx $x
+            incr sy $y
+        }
+    }
+    set count [llength $group]
+    set cx [expr {$sx / $count}]
+    set cy [expr {$sy / $count}]
+    incr buffer_index
+    set name eco_buffer_$buffer_index
+    insert_buffer -buffer_cell [lindex $buffer_cells 0] -net $net -load_pins $group \
+        -location [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]] \
+        -buffer_name $name -net_name eco_net_$buffer_index
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        # The resizer may number the name
+        foreach candidate [$block getInsts] {
+            if {![dict exists $placed [$candidate getName]] && [string match ${name}* [$candidate getName]]} {
+                set inst $candidate
+            }
+        }
+    }
+    if {$inst eq "NULL"} {
+        error "ECO buffer: the buffer for $net_name was not found"
+    }
+    set distance [eco_place::place_new $block $inst $cx $cy]
+    # A larger buffer where the first leaves a pin over its limit, in place
+    set chosen [lindex $buffer_cells 0]
+    foreach cell [lrange $buffer_cells 1 end] {
+        set new_nets [list $net_name [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"]]]]
+        set left 0
+        foreach other [violating_nets] {
+            if {$other in $new_nets} {
+                incr left
+            }
+        }
+        if {!$left} {
+            break
+        }
+        set master [$db findMaster $cell]
+        if {![eco_place::fits_in_place $inst $master]} {
+            break
+        }
+        eco_place::resize_in_place $block $inst $master
+        set chosen $cell
+    }
+    lappend buffer_lines [format "ECO buffer %-18s %-20s on %-12s %3d of %3d loads, %.2f um from their centre" \
+        [$inst getName] $chosen $net_name $count [llength $loads] $distance]
+}
+puts [join $buffer_lines \n]
+step_done "buffers"
+
+# The threshold round (flow/eco_repair.tcl), which keeps every wire: the
+# faster twin of each violating net's driver, then the resizer's threshold
+# move for setup. It follows the buffers: a threshold swap by the resizer
+# before them left a stale global route on the swapped cell's net, on which
+# the buffering stopped (RSZ-0074).
+set metal_free [metal_free_repair $setup_margin_ps allowed]
+set metal_free_lines {}
+dict for {key value} $metal_free {
+    lappend metal_free_lines [format "ECO threshold round %-18s %s" $key $value]
+}
+puts [join $metal_free_lines \n]
+step_done "threshold round"
+
+# No standing cell moved, none but fillers left the block, and each cell
+# that changed footprint kept its origin. A threshold swap keeps the
+# footprint, which is the name without its threshold suffix.
 proc footprint {master_name} {
     regsub {_ASAP7_75t_(L|SL|R)$} $master_name {} base
     return $base
 }
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name]
-        && [footprint [lindex [dict get $placed $name] 0]] eq [footprint [[$inst getMaster] getName]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Nets to route again: every signal net on a cell that is new, resized or
-# moved, and every net whose standing wires on M1 to M3 cover such a cell or
-# a pin of a net to route. The router keeps the wires of the nets that it
-# does not route, and a pin whose access points those wires cover stops it
-# (DRT-1231).
-set counts {new 0 resized 0 moved 0 swapped 0 removed 0}
-set swapped_insts {}
-set touched {}
-set boxes {}
+set counts {new 0 resized 0 swapped 0 moved 0 removed 0 fillers_removed 0}
+set route {}
+set swapped_cells {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master_name [[$inst getMaster] getName]
-    set location [$inst getLocation]
     if {![dict exists $placed $name]} {
         dict incr counts new
+        set changed 1
     } else {
-        set before [dict get $placed $name]
-        set same_place [expr {[lrange $before 1 end] eq $location}]
-        set same_footprint [expr {[footprint [lindex $before 0]] eq [footprint $master_name]}]
-        if {$same_place && $same_footprint} {
-            if {[lindex $before 0] ne $master_name} {
-                dict incr counts swapped
-                lappend swapped_insts $inst
-            }
+        lassign [dict get $placed $name] before_master before_x before_y
+        if {[list $before_x $before_y] ne [$inst getLocation]} {
+            dict incr counts moved
+            error "ECO: standing cell $name moved"
+        }
+        if {$before_master eq $master_name} {
             continue
         }
-        dict incr counts [expr {$same_footprint ? "moved" : "resized"}]
+        if {[footprint $before_master] eq [footprint $master_name]} {
+            dict incr counts swapped
+            dict set swapped_cells $before_master 1
+            dict set swapped_cells $master_name 1
+            continue
+        }
+        dict incr counts resized
     }
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
+            dict set route [$net getName] 1
         }
     }
-    set box [$inst getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set pin_bloat [expr {[$block getDbUnitsPerMicron] / 10}]
-dict for {name net} $touched {
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend boxes [list [expr {[$box xMin] - $pin_bloat}] [expr {[$box yMin] - $pin_bloat}] \
-            [expr {[$box xMax] + $pin_bloat}] [expr {[$box yMax] + $pin_bloat}]]
-    }
-}
-set crossing [covering_nets $block $boxes {M1 M2 M3} $touched]
-foreach net $crossing {
-    dict set touched [$net getName] $net
-}
-set crossing [llength $crossing]
+set removed_fillers [eco_place::removed_fillers]
 dict for {name entry} $placed {
     if {[$block findInst $name] eq "NULL"} {
-        dict incr counts removed
-    }
-}
-# The repair's own session takes the wires off every net on a changed or
-# swapped cell: the resizer's parasitics and the end of the incremental
-# global route both route such nets again as dirty nets. So with threshold
-# swaps alone, this session writes the swaps to a list, and the routing step
-# applies them to the frozen database itself, in a session without the
-# global router, where every wire stays. With new, resized or moved cells,
-# the nets on swapped cells are routed again too.
-set physical [expr {[dict get $counts new] + [dict get $counts resized] + [dict get $counts moved] + [dict get $counts removed]}]
-set swaps_file [open $prefix.swaps w]
-if {$physical} {
-    foreach inst $swapped_insts {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
+        if {$name ni $removed_fillers} {
+            error "ECO: standing cell $name was removed"
         }
-    }
-} else {
-    foreach inst $swapped_insts {
-        puts $swaps_file [list [$inst getName] [[$inst getMaster] getName]]
+        dict incr counts fillers_removed
     }
 }
-close $swaps_file
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
+check_placement
 
 # Figures of the repair, with the estimated parasitics of the changed nets
-set lines [concat $swap_lines $metal_free_lines]
+set lines [concat $swap_lines $metal_free_lines $resized_lines $buffer_lines]
 dict for {kind count} $counts {
     lappend lines [format "ECO cells %-26s %10d" $kind $count]
 }
-lappend lines [format "ECO nets to route again %12d" [dict size $touched]]
-lappend lines [format "ECO of them for covering wires %6d" $crossing]
+lappend lines [format "ECO nets to route %18d" [dict size $route]]
+lappend lines [format "ECO pins over a limit (estimate) %3d" [llength [electrical_violators]]]
 foreach {corner side check} {ss max setup ff min hold} {
     set slack [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]]
     lappend lines [format "ECO worst %s slack %s (estimate) %8.1f ps" $check $corner $slack]
@@ -341,17 +465,18 @@ puts $report [join $lines \n]
 close $report
 puts [join $lines \n]
 
-if {$physical} {
-    global_route -end_incremental -congestion_report_file $prefix.congestion.rpt
-}
-step_done "global route of the changes"
-
-# The nets to route again, for the routing step
 set nets_file [open $prefix.nets w]
-puts $nets_file [join [dict keys $touched] \n]
+puts $nets_file [join [lsort [dict keys $route]] \n]
 close $nets_file
-if {$physical} {
-    write_stage_db ${prefix}_repaired
-} else {
-    file copy -force $build_dir/$start_stage.odb ${prefix}_repaired.odb
-}
+# The cells of every threshold swap, for eco/compare_footprints.py
+set cells_file [open $prefix.swapped_cells w]
+puts $cells_file [join [lsort [dict keys $swapped_cells]] \n]
+close $cells_file
+set fillers_file [open $prefix.fillers w]
+puts $fillers_file [join [lsort $removed_fillers] \n]
+close $fillers_file
+
+# The database keeps every standing wire: the global router's end is not
+# reached, and no wire is taken off here
+write_stage_db ${prefix}_repaired
+step_done "written"

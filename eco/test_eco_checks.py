@@ -113,6 +113,33 @@ def main():
     record("missing banned list", status == 2 and "no banned cell list" in output, f"exit {status} (expected 2)",
            output)
 
+    # Threshold twins: the installed LVT and SLVT LEFs agree on every family;
+    # an SLVT LEF with one pin shape of BUFx10 moved, written here from the
+    # installed one, and a cell that neither LEF has both fail
+    lvt_lef = PLATFORM / "lef/asap7sc7p5t_28_L_1x_220121a.lef"
+    slvt_lef = PLATFORM / "lef/asap7sc7p5t_28_SL_1x_220121a.lef"
+    compare = [sys.executable, "eco/compare_footprints.py", str(lvt_lef)]
+    status, output = run(compare + [str(slvt_lef)])
+    record("footprints installed", status == 0 and "212 of 212 families" in output, f"exit {status} (expected 0)",
+           output)
+    text = slvt_lef.read_text()
+    start = text.index("MACRO BUFx10_ASAP7_75t_SL")
+    pin = text.index("PIN Y", start)
+    rect = text.index("RECT ", pin)
+    end = text.index(";", rect)
+    values = text[rect + 5:end].split()
+    values[0] = f"{float(values[0]) + 0.018:.3f}"
+    moved = WORK / "footprint_moved_pin_SL.lef"
+    moved.write_text(text[:rect + 5] + " ".join(values) + " " + text[end:])
+    status, output = run(compare + [str(moved), "--cells", "BUFx10_ASAP7_75t_SL", "INVx2_ASAP7_75t_SL"])
+    expected = "BUFx10 differs between thresholds in pins"
+    record("footprint moved pin", status == 1 and expected in output and "1 of 2 families" in output,
+           f"exit {status} (expected 1), '{expected}' {'seen' if expected in output else 'not seen'}", output)
+    status, output = run(compare + [str(slvt_lef), "--cells", "NOSUCHx1_ASAP7_75t_SL"])
+    expected = "NOSUCHx1 is not in the LVT LEF"
+    record("footprint no such cell", status == 1 and expected in output,
+           f"exit {status} (expected 1), '{expected}' {'seen' if expected in output else 'not seen'}", output)
+
     failed = results.count(False)
     print(f"test-eco-checks: {len(results)} cases, {failed} not as expected")
     return 1 if failed else 0
