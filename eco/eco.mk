@@ -75,24 +75,34 @@ $(ECO_BUILD)/7_1_eco_repaired.odb: $(ECO_STAMPS)/repair
 
 # Routing of the changed nets with every other wire held (eco/route.tcl), in
 # up to ECO_HELD_ATTEMPTS attempts: each one that stops adds the nets that
-# the router found in its way (from its violation report) or the nets over a
-# pin that it could not reach (DRT-1231), by name, to the next. Only if every
+# the router found in its way (from its violation report or its checker's,
+# run on the spliced database) or the nets over a pin that it could not
+# reach (DRT-1231), by name, to the next. The in-way list grows from attempt
+# to attempt. Only if every
 # attempt fails are all signal nets routed again (flow/eco_route.tcl), and
 # the reason is printed.
 ECO_HELD_ATTEMPTS := 1 2 3
 ECO_ROUTE_ENV = $(ECO_ENV) ECO_STAGE=7_1_eco
 ECO_ROUTE_RUN = $(OPENROAD_RUN) eco/route.tcl
 $(ECO_BUILD)/7_1_eco.odb: $(ECO_STAMPS)/route
-	@rm -f $(ECO_BUILD)/7_1_eco.odb $(ECO_BUILD)/7_1_eco.blocked $(ECO_BUILD)/7_1_eco.in_way \
+	@rm -f $(ECO_BUILD)/7_1_eco.odb $(ECO_BUILD)/7_1_eco.blocked $(ECO_BUILD)/7_1_eco.in_way $(ECO_BUILD)/7_1_eco.in_way_all \
 		$(ECO_BUILD)/7_1_eco_held_*.log $(ECO_BUILD)/7_1_eco_held_*.time $(ECO_BUILD)/7_1_eco_all.log $(ECO_BUILD)/7_1_eco_all.time
 	@routed=0; for attempt in $(ECO_HELD_ATTEMPTS); do \
 		log=$(ECO_BUILD)/7_1_eco_held_$$attempt; \
 		$(ECO_ROUTE_ENV) ECO_ROUTE_STEP=prepare $(ECO_ROUTE_RUN) > $$log.prepare.log 2>&1 || { tail -n 20 $$log.prepare.log; exit 1; }; \
 		grep 'ECO route prepare' $$log.prepare.log; \
 		if $(ECO_ROUTE_ENV) ECO_ROUTE_STEP=scratch $(TIME) -o $$log.time $(ECO_ROUTE_RUN) > $$log.log 2>&1; then \
-			$(ECO_ROUTE_ENV) ECO_ROUTE_STEP=splice $(ECO_ROUTE_RUN) > $$log.splice.log 2>&1 || { tail -n 20 $$log.splice.log; exit 1; }; \
-			echo "eco route: attempt $$attempt routed the changes with every other wire held"; cat $$log.time; \
-			routed=1; break; \
+			cat $$log.time; \
+			if $(ECO_ROUTE_ENV) ECO_ROUTE_STEP=splice $(TIME) -o $$log.splice.time $(ECO_ROUTE_RUN) > $$log.splice.log 2>&1; then \
+				echo "eco route: attempt $$attempt routed the changes with every other wire held"; cat $$log.splice.time; \
+				routed=1; break; \
+			fi; \
+			if [ -s $(ECO_BUILD)/7_1_eco.in_way ]; then \
+				echo "eco route: attempt $$attempt: the checker found violations with $$(grep -c . $(ECO_BUILD)/7_1_eco.in_way) held nets in them"; \
+				grep 'ECO route splice' $$log.splice.log | tail -n 2; continue; \
+			fi; \
+			echo "eco route: attempt $$attempt failed in the splice with no held net to add:"; \
+			grep 'ERROR\|^Error' $$log.splice.log | tail -n 3; break; \
 		fi; \
 		pin=$$(grep 'DRT-1231' $$log.log | grep -o '[^ ]*/[^ ().]*' | head -n 1); \
 		if [ -n "$$pin" ]; then \

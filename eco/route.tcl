@@ -11,9 +11,11 @@
 #   writes their wires. Violations that involve a held net list that net in
 #   STAGE.in_way for the next attempt, and the session fails.
 # - splice: the wires are encoded on the listed nets of the prepared
-#   database, the freed sites are filled, and the routed ECO is written. Its
-#   wires are compared with the frozen database's net by net: only listed
-#   nets may differ.
+#   database, the freed sites are filled, and the router's checker runs
+#   around every routed net; a violation with a held net lists that net in
+#   STAGE.in_way for the next attempt, and the step fails. Otherwise the
+#   wires are compared with the frozen database's net by net (only listed
+#   nets may differ) and the routed ECO is written.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $eco_dir/held.tcl
@@ -37,14 +39,23 @@ switch -- $step {
         set block [ord::get_db_block]
         set route [read_net_names $prefix.nets]
         set changed [dict size $route]
+        # The nets in the way of every earlier attempt
         set in_way 0
+        set all_in_way {}
+        if {[file exists $prefix.in_way_all]} {
+            set all_in_way [read_net_names $prefix.in_way_all]
+        }
         if {[file exists $prefix.in_way]} {
-            dict for {name -} [read_net_names $prefix.in_way] {
+            set all_in_way [dict merge $all_in_way [read_net_names $prefix.in_way]]
+            file delete $prefix.in_way
+        }
+        if {[dict size $all_in_way]} {
+            write_names $prefix.in_way_all $all_in_way
+            dict for {name -} $all_in_way {
                 if {[$block findNet $name] eq "NULL"} {
                     error "ECO route: net $name in the way is not in the database"
                 }
                 if {![dict exists $route $name]} {
-                    dict set route $name 1
                     incr in_way
                 }
             }
@@ -86,8 +97,15 @@ switch -- $step {
             }
         }
         write_names $prefix.route_nets $route
-        puts [format "ECO route prepare: %d nets to route (%d of changed cells, %d in the way, %d over blocked pins), %d wires taken off" \
-            [dict size $route] $changed $in_way $covering $destroyed]
+        set visible {}
+        dict for {name -} $all_in_way {
+            if {![dict exists $route $name]} {
+                dict set visible $name 1
+            }
+        }
+        write_names $prefix.visible $visible
+        puts [format "ECO route prepare: %d nets to route (%d of changed cells, %d over blocked pins), %d nets in the way kept as plain wires, %d wires taken off" \
+            [dict size $route] $changed $covering $in_way $destroyed]
         write_stage_db ${prefix}_prepared
         write_def $prefix.prepared.def
     }
@@ -99,8 +117,20 @@ switch -- $step {
         read_def $prefix.prepared.def
         set block [ord::get_db_block]
         set route [read_net_names $prefix.route_nets]
-        lassign [hold_as_special $block $route] held shapes
-        puts "ECO route scratch: $held nets held as special wires ($shapes shapes), [dict size $route] to route"
+        # Nets that an earlier attempt found in the way keep their wires as
+        # plain wires, so that the router sees every rule against them (it
+        # did not see corner spacing against special wires); it may move
+        # them, and those that it moves are written out with the routed nets.
+        set visible [read_net_names $prefix.visible]
+        lassign [hold_as_special $block [dict merge $route $visible]] held shapes
+        set visible_before {}
+        dict for {name -} $visible {
+            set net [$block findNet $name]
+            dict set visible_before $name [wire_shapes $net]
+            # Out of the global router's way, which would route it again
+            $net setSpecial
+        }
+        puts "ECO route scratch: $held nets held as special wires ($shapes shapes), [dict size $visible] kept as plain wires, [dict size $route] to route"
         step_done "held wires"
         set_routing_layers -signal $signal_layer_bottom-$signal_layer_top -clock $clock_layer_bottom-$signal_layer_top
         set_global_routing_layer_adjustment M2 0.5
@@ -108,6 +138,11 @@ switch -- $step {
         set_global_routing_layer_adjustment M4-$signal_layer_top 0.2
         global_route -verbose
         step_done "global route"
+        dict for {name -} $visible {
+            set net [$block findNet $name]
+            $net clearSpecial
+            $net clearGuides
+        }
         file delete $prefix.in_way
         detailed_route -output_drc $prefix.route.drc.rpt -droute_end_iter 30 -drc_report_iter_step 5 -verbose 1
         step_done "detailed route"
@@ -144,13 +179,28 @@ switch -- $step {
         if {[string trim $text] ne ""} {
             error "ECO route scratch: the violation report has text but no violation was read: see $prefix.route.drc.rpt"
         }
-        write_wires $block $route $prefix.wires
-        puts "ECO route scratch: [dict size $route] nets routed without violations"
+        set moved {}
+        dict for {name -} $visible {
+            if {[wire_shapes [$block findNet $name]] ne [dict get $visible_before $name]} {
+                dict set moved $name 1
+            }
+        }
+        write_names $prefix.moved $moved
+        write_wires $block [dict merge $route $moved] $prefix.wires
+        puts "ECO route scratch: [dict size $route] nets routed without violations, [dict size $moved] nets in the way moved"
     }
     splice {
         read_db ${prefix}_prepared.odb
         set block [ord::get_db_block]
         set route [read_net_names $prefix.route_nets]
+        # The nets in the way that the router moved count as routed from here
+        dict for {name -} [read_net_names $prefix.moved] {
+            set net [$block findNet $name]
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            dict set route $name 1
+        }
         set encoded [read_wires $block $prefix.wires]
         if {$encoded != [dict size $route]} {
             error "ECO route splice: $encoded nets encoded, [dict size $route] listed"
@@ -174,6 +224,76 @@ switch -- $step {
         check_placement
         global_connect
         step_done "fill"
+
+        # The router's own checker around each routed net, on the spliced
+        # database, where the held nets are plain wires again: the scratch
+        # session's router kept its spacing to special wires, but not every
+        # rule (corner spacing on M2 and M3 went unseen there in the first
+        # run). A violation with a routed net among its sources is new; a
+        # held net in it is in the way, for the next attempt. Violations
+        # among held nets alone stand in the frozen database too.
+        set margin [$block getDbUnitsPerMicron]
+        set new_violations 0
+        set in_way {}
+        set checked 0
+        dict for {name -} $route {
+            set xs {}
+            set ys {}
+            foreach shape [wire_shapes [$block findNet $name]] {
+                if {[lindex $shape 0] eq "via"} {
+                    lappend xs [lindex $shape 2]
+                    lappend ys [lindex $shape 3]
+                } else {
+                    lappend xs [lindex $shape 1] [lindex $shape 3]
+                    lappend ys [lindex $shape 2] [lindex $shape 4]
+                }
+            }
+            set xs [lsort -integer $xs]
+            set ys [lsort -integer $ys]
+            set box [list [expr {[lindex $xs 0] - $margin}] [expr {[lindex $ys 0] - $margin}] \
+                [expr {[lindex $xs end] + $margin}] [expr {[lindex $ys end] + $margin}]]
+            set report_file $prefix.route.check.rpt
+            file delete $report_file
+            drt::check_drc -box $box -output_file $report_file
+            if {![file exists $report_file]} {
+                error "ECO route splice: the checker wrote no report for $name"
+            }
+            incr checked
+            set report [open $report_file]
+            set sources {}
+            foreach line [split [read $report] \n] {
+                if {[regexp {^\s*srcs:(.*)$} $line -> text]} {
+                    set nets {}
+                    foreach source $text {
+                        regsub {^net:} $source {} source
+                        lappend nets $source
+                    }
+                    set routed_among 0
+                    foreach other $nets {
+                        if {[dict exists $route $other]} {
+                            set routed_among 1
+                        }
+                    }
+                    if {$routed_among} {
+                        incr new_violations
+                        foreach other $nets {
+                            if {![dict exists $route $other] && [$block findNet $other] ne "NULL"} {
+                                dict set in_way $other 1
+                            }
+                        }
+                    }
+                }
+            }
+            close $report
+        }
+        puts "ECO route splice: the checker ran around $checked routed nets and found $new_violations violations with a routed net"
+        if {$new_violations} {
+            if {[dict size $in_way]} {
+                write_names $prefix.in_way $in_way
+            }
+            error "ECO route splice: $new_violations violations with a routed net, [dict size $in_way] held nets in them ([lrange [dict keys $in_way] 0 9])"
+        }
+        step_done "check"
 
         # Wires against the frozen database, net by net
         set frozen_db [odb::dbDatabase_create]

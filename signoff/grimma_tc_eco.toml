@@ -92,12 +92,7 @@ keep = [
     "clock_tree", # repair leaves clock nets alone, and the tree's buffers, gates and registers are LVT
     "placement",  # no cell of the frozen database moves; new buffers go into filler sites
 ]
-# The fillers that the two new buffers stand on, as build/grimma_tc_eco/7_1_eco.fillers lists them
-except = [
-    "FILLER_241_872", "FILLER_241_874", "FILLER_241_876", "FILLER_241_878", "FILLER_241_880",
-    "FILLER_912_1281", "FILLER_912_1283", "FILLER_912_1285", "FILLER_912_1287",
-]
-reason = "a kit update after sign-off: the banned cells are swapped and timing repaired in place, with function, interface, floorplan and the place of every standing cell unchanged; the fillers under the new buffers are taken out, and only they"
+reason = "a kit update after sign-off: the banned cells are swapped and timing repaired in place, with function, interface, floorplan and the place of every standing cell unchanged; only the fillers under the new buffers are taken out, which the placement check does not count"
 
 # Modes
 [[mode]]
