@@ -25,17 +25,17 @@ grimma_tc_eco,bench_fetch_latency_max,8
 grimma_tc_eco,bench_lookup_cycles,1024
 grimma_tc_eco,bench_lookups,1024
 grimma_tc_eco,bundle_bits_per_cycle,256
-grimma_tc_eco,cell_area_um2,6765.97
+grimma_tc_eco,cell_area_um2,6765.75
 grimma_tc_eco,core_area_um2,41741.3
 grimma_tc_eco,die_area_um2,43576.2
 grimma_tc_eco,excepted_endpoints,7060
 grimma_tc_eco,exceptions,12
-grimma_tc_eco,hold_slack_ns,0.010305
+grimma_tc_eco,hold_slack_ns,0.01202
 grimma_tc_eco,lookups_per_cycle,1
 grimma_tc_eco,max_delays_ns,11.25
 grimma_tc_eco,period_ns,1.25
-grimma_tc_eco,power_mw,94.4778
-grimma_tc_eco,setup_slack_ns,0.007771
+grimma_tc_eco,power_mw,94.4874
+grimma_tc_eco,setup_slack_ns,0.006432
 grimma_tc_eco,synth_cells,40971
 grimma_tc_eco,timed_endpoints,29938
-grimma_tc_eco,wire_length_um,566172
+grimma_tc_eco,wire_length_um,565310
