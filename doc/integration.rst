@@ -91,16 +91,19 @@ design             VDD: worst drop             VSS: worst drop             left 
 frozen, route-07   1.92% (13.5 mV), at a       1.76% (12.3 mV), at a       0.58% of the
                    protection bank macro       bundle store macro          supply on VDD
                    (151.4, 235.0 um)           (30.8, 48.4 um)
-ECO, eco-03        1.77% (12.4 mV)             1.62% (11.4 mV)             0.73% of the
+ECO, eco-04        1.77% (12.4 mV)             1.63% (11.4 mV)             0.73% of the
                                                                            supply on VDD
 =================  ==========================  ==========================  =================
 
 The figures are sign-off's ``ir`` check on each design's final database. The block takes 1.92%
 of the 2.5% on its worse rail at the workload's power (94.41 mW at TT in route-07, 86.62 mW of
-it in the macros, at the powers that the statement of work gives them; 94.48 mW in eco-03), so
+it in the macros, at the powers that the statement of work gives them; 94.49 mW in eco-04), so
 a top that holds the drop above the pads to 0.58% of the supply keeps the sum within 2.5% for
-either design. The ECO reads 0.15 points less on the same grid at nearly the same power; the
-cause was not looked into, so the top should budget for the frozen design's figure.
+either design. The ECO reads 0.15 points less on the same grid at nearly the same power because
+its sign-off configuration takes the layers' sheet resistance from the extraction rules, which
+give M8 and M9 0.336 and 0.356 ohm a square, where the frozen design's check takes 0.401 for
+both; the pads feed the grid on those layers (runs/eco-04-kit-update.rst). The top should
+budget for the frozen design's figure, on the higher resistance.
 
 
 Clocks and resets
@@ -131,7 +134,8 @@ Clock insertion delay
 The top balances its clocks to the block's registers with these delays, from the ``clk`` and
 ``pclk`` pins to the registers' clock pins, measured by the project's check_targets on the
 block's own final extraction (SPEF at SS and FF). The macros' clock pins see 310.6 ps at SS and
-198.0 ps at FF at the earliest in route-07 (302.0 and 192.3 ps in eco-03), since each macro is
+198.0 ps at FF at the earliest in route-07 (311.6 and 198.8 ps in eco-04, whose clock wires are
+route-07's, under the updated kit's capacitance), since each macro is
 clocked one buffer level ahead of the registers around it.
 
 ================  =====  ==========================  ==========================
@@ -139,12 +143,13 @@ design            clock  SS: mean (range)            FF: mean (range)
 ================  =====  ==========================  ==========================
 frozen, route-07  clk    393.8 ps (371.2 to 440.0)   245.5 ps (228.6 to 285.2)
 frozen, route-07  pclk   104.5 ps (101.1 to 107.0)   59.6 ps (56.8 to 61.7)
-ECO, eco-03       clk    398.1 ps (371.4 to 454.8)   248.7 ps (230.2 to 295.5)
-ECO, eco-03       pclk   104.7 ps (101.2 to 108.1)   59.9 ps (56.8 to 62.8)
+ECO, eco-04       clk    395.6 ps (372.3 to 442.8)   246.6 ps (229.3 to 287.1)
+ECO, eco-04       pclk   104.8 ps (101.3 to 107.3)   59.8 ps (56.9 to 61.8)
 ================  =====  ==========================  ==========================
 
 The clk tree misses the plan's 300 ps and 40 ps (the spread is 68.8 ps at SS and 56.6 ps at FF
-in route-07, 83.5 ps and 65.3 ps in eco-03, whose full reroute drew the clock nets again); it
+in route-07, 70.5 ps and 57.8 ps in eco-04, which keeps every clock wire of route-07 and
+differs only by the updated kit's capacitance); it
 is listed as open in the README. The port budgets count from the mean arrival, so a top that balances its
 clock to the mean sees the budgets as given.
 
@@ -187,7 +192,7 @@ Scan
 
 The block has ``SCAN_CHAINS`` = 12 chains with ports ``scan_in[11:0]`` and ``scan_out[11:0]``
 on the south edge. Chains 0 to 10 hold the clk flops, 582 or 583 each, and chain 11 the 59 pclk
-flops (check_scan on route-07 and eco-03), and every chain shifts 647 bits in check_scan's flush. Each
+flops (check_scan on route-07 and eco-04), and every chain shifts 647 bits in check_scan's flush. Each
 clock gate's flops sit together on one chain, so that a shift rarely crosses from one branch of
 the clock tree into another. The chains are stitched by location
 after placement, so the RTL ties ``scan_out`` low and only the hand-off netlist has them
@@ -206,13 +211,12 @@ design             func, FF      shift, FF     worst path
 =================  ============  ============  ==================================================
 frozen, route-07   +11.0 ps      +11.0 ps      scan link ``u_protect`` bank 0 ``armed[136]`` to
                                                bank 1 ``stage_tag[3]/SI``
-ECO, eco-03        +10.3 ps      +10.3 ps      scan link ``u_fetch_queue`` ``entry[234]`` of
-                                               entry 2 to ``u_tag_array.scrub_set[0]/SI``
+ECO, eco-04        +12.0 ps      +12.0 ps      the same scan link as route-07's
 =================  ============  ============  ==================================================
 
 The early clock-to-output that the Liberty models leave out is 17.0 ps under the late one on
 ``bundle_data[0]`` at SS (435.9 against the model's 452.9 ps in route-07's read-back) and 8.9 ps at FF,
-and 17.1 ps and 9.1 ps in eco-03's (441.6 against 458.7 ps at SS), so a top's hold check on the block's outputs through the models is optimistic by that much; flat
+and 16.8 ps and 8.7 ps in eco-04's (435.9 against 452.7 ps at SS), so a top's hold check on the block's outputs through the models is optimistic by that much; flat
 timing with the netlist and SPEF has no such gap.
 
 
@@ -220,10 +224,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the frozen design (route-07) to ``build/grimma_tc/handoff/``
-and those of the kit-update ECO (eco-03) to ``build/grimma_tc_eco/handoff/``. Both sets were
-built and read back in the checkout of release-1.0, within 2 ps on every arc compared, and
-have the same checksums as those built in route-07's checkout, apart from the GDS and SPEF,
-which carry the time of writing. Both sets come from the final routed
+and those of the kit-update ECO (eco-04) to ``build/grimma_tc_eco/handoff/``. The frozen
+design's views were built and read back in the checkout of release-1.0, and the ECO's in the
+checkout of eco-04 (runs/eco-04-kit-update.rst), each within 2 ps on every arc compared (12 arcs
+at SS and at FF). Both sets come from the final routed
 database and the final extraction of their design, and the ECO's timing models are written with
 the updated kit's Liberty. Until the ECO has finished, ``make handoff HANDOFF_DESIGNS=grimma_tc``
 builds the frozen design's views alone. Each folder holds a ``manifest.txt`` with the checksum of

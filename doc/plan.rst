@@ -618,8 +618,8 @@ records give the figures before and after.
 A threshold swap needs no new wire because the LVT and SLVT LEF macros of a family are the same
 but for their implant layers. ``eco/compare_footprints.py`` compares them: on the installed
 platform, all 212 families have the same size, site, symmetry, pins (direction, use and every
-shape) and obstructions on M1, V1 and M2; only the ``LVTN``/``LVTP`` and ``SLVTN``/``SLVTP``
-shapes differ. The ECO runs it on the cells of every swap that it makes, and ``make
+shape) and obstructions on the routing and cut layers; only the ``LVTN``/``LVTP`` and
+``SLVTN``/``SLVTP`` implant shapes differ. The ECO runs it on the cells of every swap that it makes, and ``make
 test-eco-checks`` shows it failing on an SLVT LEF with one pin shape of ``BUFx10`` moved.
 
 Routing the changes
@@ -633,10 +633,13 @@ as fixed shapes of their nets. The listed nets are routed there, globally and in
 wires are read out with OpenROAD's wire decoder and encoded again on the same nets of the
 repaired database, whose other wires are never taken off. The step then compares every net's
 wires with the frozen database's shape for shape and stops if a net that it did not route
-changed. An attempt that ends with violations adds the held nets named in the router's report,
-and one that stops at a pin without an access point (DRT-1231) adds the nets whose wires lie on
-that pin; after three failed attempts, and only then, every signal net is routed again, and the
-step prints why.
+changed. The router in the scratch session does not apply corner spacing against special wires,
+so the router's checker (``drt::check_drc``) runs around every routed net on the spliced
+database. An attempt whose checker or router finds violations with held nets shows those nets
+to the router as plain wires in the next attempt (the router may then move them, and those that
+it moves are written out too), and one that stops at a pin without an access point (DRT-1231)
+routes the nets whose wires lie on that pin as well; after three failed attempts, and only
+then, every signal net is routed again, and the step prints why.
 
 The kit update as applied
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -733,6 +736,12 @@ ECO scripts of commit d5e5de0. Its figures are route-07's and eco-03's, which a 
 ``make signoff`` at that commit rebuilt (runs/release-1.0): the frozen design byte for byte
 (the SPEF's date line and the GDS's time stamps apart), and the ECO's final database, netlist and DEF byte for byte as well. Both designs end
 SIGNOFF PASS there, and ``signoff run --release`` ends SIGNOFF PASS for both.
+
+Release 1.1 is the same frozen design with the kit-update ECO eco-04 (runs/eco-04-kit-update),
+built by the ECO scripts of commit c5acf4a: no cell of the frozen database moves, 2 buffers go
+into filler sites, and only their 4 nets are routed, with the wires of every other net, the 907
+clock nets among them, kept shape for shape. Release 1.1 is marked when a clean-checkout ``make signoff`` has built both designs with
+SIGNOFF PASS and their release runs have passed; the README gives its state.
 
 route-06 (flow of commit 0b3d515) was the ECO's first start (runs/eco-02); it was not signed
 off, on the slew of one scan-enable net.

@@ -42,6 +42,7 @@ route-07  40,987 cells    routed, streamed     +33.0     0    +11.0   0         
 eco-03    40,987 cells    ECO, signed off      +7.8      0    +10.3   0         0    46,715   6,766 um2
 rel-1.0   40,987 cells    both, released       +33.0     0    +11.0   0         0    46,710   6,766 um2
           (ECO)           ECO, released        +7.8      0    +10.3   0         0    46,715   6,766 um2
+eco-04    40,987 cells    ECO, signed off      +6.4      0    +12.0   0         0    46,712   6,766 um2
 ========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
 
 Records:
@@ -89,3 +90,6 @@ Records:
   hand-off views, and the cause of the gap between its own hold figure and sign-off's.
 - release-1.0.rst: both designs rebuilt by one clean-checkout ``make signoff`` at commit
   d5e5de0, byte for byte the same as route-07 and eco-03, their release runs and hand-off views.
+- eco-04-kit-update.rst: the kit-update ECO with no standing cell moved and only its 4 changed
+  nets routed, with every other wire held; why release 1.0 listed 525 nets, the before-and-after
+  table against eco-03, the IR drop's cause, SIGNOFF PASS and the hand-off views.
