@@ -8,7 +8,6 @@ same figures, +33.0 ps setup at SS and +11.0 ps hold at FF, 46,710 cells, and th
 byte for byte the same as runs/route-07-layout.png). The ECO's repair and routing were written in
 that checkout and run by make at commit c5acf4a; ``make eco-signoff SIGNOFF_FLAGS=--record``
 followed. The kit and the start figures (``make eco-start``) did not change in those commits.
-The clean-checkout release run of this ECO is recorded in runs/release-1.1.rst.
 
 Why 525 nets
 ------------
@@ -210,8 +209,8 @@ a square for both. The bump feed and its straps are on M8 and M9, so their lower
 gives the lower drop (12.4 mV against 13.5 mV on VDD). The layout of the grid is the same in
 both. The frozen figure, on the higher resistance, is the one to budget.
 
-Sign-off
---------
+Sign-off and hand-off
+---------------------
 
 ``make eco-signoff SIGNOFF_FLAGS=--record`` ended::
 
@@ -230,3 +229,12 @@ missed only the clock tree (listed in ``signoff/pending``).
 A first build of this ECO, before the checker was added, failed sign-off's ``routing`` (5
 corner spacings on M2 and M3) and ``drc`` (one M2.S.6 at 80.07, 241.25 um, ``net5663``
 against ``_03606_``) checks; those are the violations that attempt 1's checker now finds.
+
+``make handoff HANDOFF_DESIGNS=grimma_tc_eco`` then built the ECO's views and read them back::
+
+    check_handoff: grimma_tc_eco at ss: 12 arcs within 2.0 ps, pins agree
+    check_handoff: grimma_tc_eco at ff: 12 arcs within 2.0 ps, pins agree
+
+The early clock-to-output that the model leaves out is 16.8 ps under the late one on
+``bundle_data[0]`` at SS (435.9 against 452.7 ps) and 8.7 ps at FF, as in route-07 (17.0 and
+8.9 ps).
