@@ -1,8 +1,9 @@
 # Repair of the frozen grimma_tc under the updated kit, moving no standing cell
 #
 # Every banned instance is swapped for the nearest allowed cell of its
-# function, then slew, capacitance, setup and hold are repaired on the
-# parasitics extracted with the updated rules. No cell of the frozen
+# function, then slew, capacitance and setup are repaired on the parasitics
+# extracted with the updated rules; hold is only measured (the stage's
+# figures and sign-off judge it). No cell of the frozen
 # database moves: a threshold swap keeps its footprint and pins (the LVT and
 # SLVT LEF macros of every family are the same but for their implant
 # layers: eco/compare_footprints.py), a driver is sized up only where the
@@ -166,12 +167,12 @@ dict for {old entry} [lsort -stride 2 $swaps] {
 puts [join $swap_lines \n]
 step_done "swaps of banned cells"
 
-# Setup keeps 5 ps and hold 7 ps at the extraction with the updated rules,
-# which sign-off repeats: hold slack read 0.1 ps under sign-off's in the
-# frozen eco stage of route-05, and sign-off asks for 6 ps at FF.
-set slew_margin_pct 5
+# Setup keeps 5 ps at the extraction with the updated rules, which sign-off
+# repeats; slew and capacitance are judged at the limits themselves
+# (flow/eco_repair.tcl). Hold is not repaired here: no buffer is added for it, and the
+# threshold round on the routed ECO (eco/touchup.tcl) reports hold under its
+# 7 ps margin, since sign-off asks for 6 ps at FF.
 set setup_margin_ps 5
-set hold_margin_ps 7
 
 source $flow_dir/eco_repair.tcl
 
