@@ -224,10 +224,10 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of the frozen design (route-07) to ``build/grimma_tc/handoff/``
-and those of the kit-update ECO (eco-04) to ``build/grimma_tc_eco/handoff/``. The frozen
-design's views were built and read back in the checkout of release-1.0, and the ECO's in the
-checkout of eco-04 (runs/eco-04-kit-update.rst), each within 2 ps on every arc compared (12 arcs
-at SS and at FF). Both sets come from the final routed
+and those of the kit-update ECO (eco-04) to ``build/grimma_tc_eco/handoff/``. Both sets were
+built and read back in the checkout of release-1.1 (runs/release-1.1.rst), within 2 ps on every
+arc compared (12 arcs at SS and at FF for each), and the ECO's have the same checksums as those
+built in eco-04's checkout, apart from the GDS and SPEF, which carry the time of writing. Both sets come from the final routed
 database and the final extraction of their design, and the ECO's timing models are written with
 the updated kit's Liberty. Until the ECO has finished, ``make handoff HANDOFF_DESIGNS=grimma_tc``
 builds the frozen design's views alone. Each folder holds a ``manifest.txt`` with the checksum of

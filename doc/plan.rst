@@ -740,8 +740,10 @@ SIGNOFF PASS there, and ``signoff run --release`` ends SIGNOFF PASS for both.
 Release 1.1 is the same frozen design with the kit-update ECO eco-04 (runs/eco-04-kit-update),
 built by the ECO scripts of commit c5acf4a: no cell of the frozen database moves, 2 buffers go
 into filler sites, and only their 4 nets are routed, with the wires of every other net, the 907
-clock nets among them, kept shape for shape. Release 1.1 is marked when a clean-checkout ``make signoff`` has built both designs with
-SIGNOFF PASS and their release runs have passed; the README gives its state.
+clock nets among them, kept shape for shape. A clean-checkout ``make signoff`` at commit 6ac1188
+rebuilt route-07 and eco-04 byte for byte (the GDS's and SPEF's time stamps apart), both
+ended SIGNOFF PASS, ``signoff run --release`` ended SIGNOFF PASS for both, and ``make
+handoff`` built and read back both sets of views (runs/release-1.1).
 
 route-06 (flow of commit 0b3d515) was the ECO's first start (runs/eco-02); it was not signed
 off, on the slew of one scan-enable net.

@@ -43,6 +43,8 @@ eco-03    40,987 cells    ECO, signed off      +7.8      0    +10.3   0         
 rel-1.0   40,987 cells    both, released       +33.0     0    +11.0   0         0    46,710   6,766 um2
           (ECO)           ECO, released        +7.8      0    +10.3   0         0    46,715   6,766 um2
 eco-04    40,987 cells    ECO, signed off      +6.4      0    +12.0   0         0    46,712   6,766 um2
+rel-1.1   40,987 cells    both, released       +33.0     0    +11.0   0         0    46,710   6,766 um2
+          (ECO)           ECO, released        +6.4      0    +12.0   0         0    46,712   6,766 um2
 ========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
 
 Records:
@@ -93,3 +95,5 @@ Records:
 - eco-04-kit-update.rst: the kit-update ECO with no standing cell moved and only its 4 changed
   nets routed, with every other wire held; why release 1.0 listed 525 nets, the before-and-after
   table against eco-03, the IR drop's cause, SIGNOFF PASS and the hand-off views.
+- release-1.1.rst: route-07 and eco-04 rebuilt from a clean checkout at commit 6ac1188, byte
+  for byte as before, SIGNOFF PASS and release runs for both, and both sets of hand-off views.
