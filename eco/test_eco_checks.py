@@ -140,6 +140,25 @@ def main():
     record("footprint no such cell", status == 1 and expected in output,
            f"exit {status} (expected 1), '{expected}' {'seen' if expected in output else 'not seen'}", output)
 
+    # The hold-gap comparison: a table with a slack that is no number fails,
+    # and two good tables give the classes' differences
+    gap = [sys.executable, "scripts/hold_gap.py"]
+    status, output = run(gap + [str(CASES / "hold_gap_estimate.tsv"), str(CASES / "hold_gap_unparsed.tsv")])
+    expected = "hold_gap_unparsed.tsv:3"
+    record("hold gap unparsed", status != 0 and expected in output,
+           f"exit {status} (expected not 0), '{expected}' {'seen' if expected in output else 'not seen'}", output)
+    status, output = run(gap + [str(CASES / "hold_gap_estimate.tsv"), str(CASES / "hold_gap_estimate.tsv")])
+    expected = "func   scan"
+    record("hold gap same tables", status == 0 and expected in output,
+           f"exit {status} (expected 0), '{expected}' {'seen' if expected in output else 'not seen'}", output)
+
+    # The SPEF comparison refuses a file without units
+    status, output = run([sys.executable, "scripts/spef_compare.py", str(CASES / "spef_no_units.spef"),
+                          str(CASES / "spef_no_units.spef"), str(CASES / "spef_nets.txt")])
+    expected = "has no C_UNIT or R_UNIT"
+    record("spef without units", status != 0 and expected in output,
+           f"exit {status} (expected not 0), '{expected}' {'seen' if expected in output else 'not seen'}", output)
+
     failed = results.count(False)
     print(f"test-eco-checks: {len(results)} cases, {failed} not as expected")
     return 1 if failed else 0
