@@ -122,7 +122,9 @@ $(STAMPS)/route: $(BUILD)/5_1_grt.odb flow/setup.tcl flow/report.tcl flow/route.
 $(STAMPS)/route_extract: $(BUILD)/5_route.odb flow/setup.tcl flow/report.tcl flow/extract.tcl $(SDC) FORCE
 	$(stamp)
 
-$(STAMPS)/eco: $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/setup.tcl flow/report.tcl flow/eco.tcl flow/eco_nets.tcl flow/eco_repair.tcl flow/eco_route.tcl $(SDC) FORCE
+$(STAMPS)/eco: $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/setup.tcl flow/report.tcl flow/eco.tcl flow/eco_nets.tcl \
+		flow/eco_repair.tcl flow/eco_route.tcl flow/extract.tcl eco/setup.tcl eco/place.tcl eco/repair.tcl eco/route.tcl eco/held.tcl \
+		eco/figures.tcl $(SDC) FORCE
 	$(stamp)
 
 $(STAMPS)/final: $(BUILD)/5_3_eco.odb flow/setup.tcl flow/report.tcl flow/finish.tcl flow/extract.tcl FORCE
@@ -155,9 +157,68 @@ $(BUILD)/5_route.spef: $(STAMPS)/route_extract
 		|| { tail -n 20 $(BUILD)/5_route_extract.log; exit 1; }
 	@cat $(BUILD)/5_route.extracted.txt
 
-# Repair on the extracted parasitics, then routing of the changes over the
-# standing wires. A pin left without access (DRT-1231) adds the nets around
-# it to the next attempt. Where they all fail, every signal net is routed
+# Routing of an ECO's changed nets with every other wire held (eco/route.tcl),
+# in up to ECO_HELD_ATTEMPTS attempts: each one that stops adds the nets that
+# the router found in its way (from its violation report or its checker's,
+# run on the spliced database) or the nets over a pin that it could not
+# reach (DRT-1231), by name, to the next. The in-way list grows from attempt
+# to attempt. Only if every attempt fails are all signal nets routed again
+# (flow/eco_route.tcl), and the reason is printed. A repair that listed no
+# net keeps its database as it is. The frozen flow's eco stage and the
+# kit-update ECO (eco/eco.mk) both use it.
+# $(call held_route,build folder,stage,environment)
+ECO_HELD_ATTEMPTS := 1 2 3
+define held_route
+	@rm -f $(1)/$(2).odb $(1)/$(2).blocked $(1)/$(2).in_way $(1)/$(2).in_way_all $(1)/$(2).route.txt \
+		$(1)/$(2)_held_*.log $(1)/$(2)_held_*.time $(1)/$(2)_all.log $(1)/$(2)_all.time
+	@if ! grep -q . $(1)/$(2).nets; then \
+		echo "eco route: the repair listed no net to route; its database stands"; \
+		cp $(1)/$(2)_repaired.odb $(1)/$(2).odb; \
+	else \
+	routed=0; for attempt in $(ECO_HELD_ATTEMPTS); do \
+		log=$(1)/$(2)_held_$$attempt; \
+		$(3) BUILD_DIR=$(1) ECO_STAGE=$(2) ECO_ROUTE_STEP=prepare $(OPENROAD_RUN) eco/route.tcl > $$log.prepare.log 2>&1 \
+			|| { tail -n 20 $$log.prepare.log; exit 1; }; \
+		grep 'ECO route prepare' $$log.prepare.log; \
+		if $(3) BUILD_DIR=$(1) ECO_STAGE=$(2) ECO_ROUTE_STEP=scratch $(TIME) -o $$log.time $(OPENROAD_RUN) eco/route.tcl > $$log.log 2>&1; then \
+			cat $$log.time; \
+			if $(3) BUILD_DIR=$(1) ECO_STAGE=$(2) ECO_ROUTE_STEP=splice $(TIME) -o $$log.splice.time $(OPENROAD_RUN) eco/route.tcl > $$log.splice.log 2>&1; then \
+				echo "eco route: attempt $$attempt routed the changes with every other wire held"; cat $$log.splice.time; \
+				routed=1; break; \
+			fi; \
+			if [ -s $(1)/$(2).in_way ]; then \
+				echo "eco route: attempt $$attempt: the checker found violations with $$(grep -c . $(1)/$(2).in_way) held nets in them"; \
+				grep 'ECO route splice' $$log.splice.log | tail -n 2; continue; \
+			fi; \
+			echo "eco route: attempt $$attempt failed in the splice with no held net to add:"; \
+			grep 'ERROR\|^Error' $$log.splice.log | tail -n 3; break; \
+		fi; \
+		pin=$$(grep 'DRT-1231' $$log.log | grep -o '[^ ]*/[^ ().]*' | head -n 1); \
+		if [ -n "$$pin" ]; then \
+			echo "eco route: attempt $$attempt stopped at $$pin without an access point (DRT-1231)"; \
+			echo "$$pin" >> $(1)/$(2).blocked; \
+		elif [ -s $(1)/$(2).in_way ]; then \
+			echo "eco route: attempt $$attempt left violations with $$(grep -c . $(1)/$(2).in_way) held nets in them"; \
+			grep 'ECO route scratch' $$log.log | tail -n 1; \
+		else \
+			echo "eco route: attempt $$attempt failed with no held net or blocked pin to add:"; \
+			grep 'ERROR\|^Error' $$log.log | tail -n 3; break; \
+		fi; \
+	done; \
+	if [ $$routed = 0 ]; then \
+		echo "eco route: the changes could not be routed with the other wires held; every signal net is routed again"; \
+		$(3) BUILD_DIR=$(1) ECO_STAGE=$(2) ECO_ROUTE=all $(TIME) -o $(1)/$(2)_all.time $(OPENROAD_RUN) flow/eco_route.tcl \
+			> $(1)/$(2)_all.log 2>&1 || { tail -n 20 $(1)/$(2)_all.log; exit 1; }; \
+		cat $(1)/$(2)_all.time; \
+	fi; \
+	fi
+	@cat $(1)/$(2).route.txt 2>/dev/null || true
+endef
+
+# Routing of threshold swaps or a few changes over the standing wires
+# (flow/eco_route.tcl), as the kit-update ECO's threshold round uses it. A
+# pin left without access (DRT-1231) adds the nets around it to the next
+# attempt. Where they all fail, every signal net is routed
 # again, and the reason is printed. route-05's second attempt stalled at 460
 # violations after 3,810 s, so one attempt is made before the fallback. The
 # repair tries threshold swaps first, which need no routing. A fresh
@@ -192,20 +253,35 @@ define eco_route
 	fi
 endef
 
+# Figures of a stage in each mode at each corner, each in a session of its
+# own as sign-off times them (eco/figures.tcl), on STAGE.odb and STAGE.spef
+# $(call mode_figures,build folder,stage,environment)
+define mode_figures
+	for mode in func shift; do \
+		for corner in ss ff; do \
+			$(3) BUILD_DIR=$(1) FIGURES_STAGE=$(2) ECO_MODE=$$mode ECO_CORNER=$$corner $(OPENROAD_RUN) eco/figures.tcl \
+				> $(1)/$(2)_$${mode}_$$corner.log 2>&1 \
+				|| { tail -n 20 $(1)/$(2)_$${mode}_$$corner.log; exit 1; }; \
+		done; \
+		cat $(1)/$(2).$$mode.ss.txt $(1)/$(2).$$mode.ff.txt > $(1)/$(2).$$mode.txt; \
+	done
+endef
+
+# Repair on the extracted parasitics (flow/eco.tcl, with the kit-update
+# ECO's repair and placement), then routing of its changes with every other
+# wire held, and a fresh extraction with the figures of each mode and corner.
+FROZEN_ECO_ENV = ECO_KIT=none ECO_START_STAGE=5_route
 eco: $(BUILD)/5_3_eco.odb
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
-	@rm -f $(BUILD)/5_3_eco_full.log $(BUILD)/5_3_eco_full.time
+	@rm -f $(BUILD)/5_3_eco.swaps $(BUILD)/5_3_eco.full $(BUILD)/5_3_eco_full.log $(BUILD)/5_3_eco_full.time
 	$(TIME) -o $(BUILD)/5_3_eco.time $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/5_3_eco.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/5_3_eco.log; exit 1; }
-	@if [ -f $(BUILD)/5_3_eco.full ]; then \
-		echo "eco: $$(cat $(BUILD)/5_3_eco.full); the full repair follows"; \
-		ECO_REPAIR=full $(TIME) -o $(BUILD)/5_3_eco_full.time $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/5_3_eco_full.log 2>&1 \
-			|| { tail -n 20 $(BUILD)/5_3_eco_full.log; exit 1; }; \
-	fi
-	$(call eco_route,5_3_eco,$(BUILD),)
+	@grep -h '^ECO \(before\|electrical\|cells\|nets\|setup\|hold_\|electrical\)' $(BUILD)/5_3_eco.log; cat $(BUILD)/5_3_eco.time
+	$(call held_route,$(BUILD),5_3_eco,$(FROZEN_ECO_ENV))
 	EXTRACT_STAGE=5_3_eco $(OPENROAD_RUN) flow/extract.tcl > $(BUILD)/5_3_eco_extract.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/5_3_eco_extract.log; exit 1; }
-	@grep -h '^ECO' $(BUILD)/5_3_eco.log $$(ls $(BUILD)/5_3_eco_full.log 2>/dev/null); cat $(BUILD)/5_3_eco.extracted.txt $(BUILD)/5_3_eco.time
+	$(call mode_figures,$(BUILD),5_3_eco,$(FROZEN_ECO_ENV))
+	@cat $(BUILD)/5_3_eco.extracted.txt $(BUILD)/5_3_eco.func.txt $(BUILD)/5_3_eco.shift.txt
 
 # Final database, DEF, netlist and picture, then the final extraction. ASAP7
 # has one set of extraction rules, so the SS and FF parasitics are the same

@@ -23,14 +23,7 @@ endef
 define eco_figures
 	$(ECO_ENV) EXTRACT_STAGE=$(1) $(OPENROAD_RUN) eco/extract.tcl > $(ECO_BUILD)/$(1)_extract.log 2>&1 \
 		|| { tail -n 20 $(ECO_BUILD)/$(1)_extract.log; exit 1; }
-	for mode in func shift; do \
-		for corner in ss ff; do \
-			$(ECO_ENV) FIGURES_STAGE=$(1) ECO_MODE=$$mode ECO_CORNER=$$corner $(OPENROAD_RUN) eco/figures.tcl \
-				> $(ECO_BUILD)/$(1)_$${mode}_$$corner.log 2>&1 \
-				|| { tail -n 20 $(ECO_BUILD)/$(1)_$${mode}_$$corner.log; exit 1; }; \
-		done; \
-		cat $(ECO_BUILD)/$(1).$$mode.ss.txt $(ECO_BUILD)/$(1).$$mode.ff.txt > $(ECO_BUILD)/$(1).$$mode.txt; \
-	done
+	$(call mode_figures,$(ECO_BUILD),$(1),$(ECO_ENV))
 	cat $(ECO_BUILD)/$(1).banned.txt $(ECO_BUILD)/$(1).func.txt $(ECO_BUILD)/$(1).shift.txt > $(ECO_BUILD)/$(1).figures.txt
 endef
 
@@ -41,7 +34,7 @@ $(ECO_STAMPS)/start: $(ECO_START) $(ECO_KIT) $(ECO_SCRIPTS) eco/extract.tcl eco/
 	$(eco_stamp)
 
 $(ECO_STAMPS)/repair: $(ECO_BUILD)/7_0_start.odb $(ECO_BUILD)/7_0_start.spef $(ECO_KIT) $(ECO_SCRIPTS) \
-		eco/eco.tcl eco/place.tcl flow/eco_repair.tcl $(ECO_SDC) FORCE
+		eco/eco.tcl eco/place.tcl eco/repair.tcl flow/eco_repair.tcl $(ECO_SDC) FORCE
 	$(eco_stamp)
 
 $(ECO_STAMPS)/route: $(ECO_BUILD)/7_1_eco_repaired.odb $(ECO_BUILD)/7_0_start.odb $(ECO_KIT) $(ECO_SCRIPTS) \
@@ -73,56 +66,10 @@ $(ECO_BUILD)/7_1_eco_repaired.odb: $(ECO_STAMPS)/repair
 	python3 eco/compare_footprints.py $(KIT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 		$(KIT_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --cells $$(cat $(ECO_BUILD)/7_1_eco.swapped_cells)
 
-# Routing of the changed nets with every other wire held (eco/route.tcl), in
-# up to ECO_HELD_ATTEMPTS attempts: each one that stops adds the nets that
-# the router found in its way (from its violation report or its checker's,
-# run on the spliced database) or the nets over a pin that it could not
-# reach (DRT-1231), by name, to the next. The in-way list grows from attempt
-# to attempt. Only if every
-# attempt fails are all signal nets routed again (flow/eco_route.tcl), and
-# the reason is printed.
-ECO_HELD_ATTEMPTS := 1 2 3
-ECO_ROUTE_ENV = $(ECO_ENV) ECO_STAGE=7_1_eco
-ECO_ROUTE_RUN = $(OPENROAD_RUN) eco/route.tcl
+# Routing of the changed nets with every other wire held (held_route in the
+# Makefile, eco/route.tcl), as in the frozen flow's eco stage
 $(ECO_BUILD)/7_1_eco.odb: $(ECO_STAMPS)/route
-	@rm -f $(ECO_BUILD)/7_1_eco.odb $(ECO_BUILD)/7_1_eco.blocked $(ECO_BUILD)/7_1_eco.in_way $(ECO_BUILD)/7_1_eco.in_way_all \
-		$(ECO_BUILD)/7_1_eco_held_*.log $(ECO_BUILD)/7_1_eco_held_*.time $(ECO_BUILD)/7_1_eco_all.log $(ECO_BUILD)/7_1_eco_all.time
-	@routed=0; for attempt in $(ECO_HELD_ATTEMPTS); do \
-		log=$(ECO_BUILD)/7_1_eco_held_$$attempt; \
-		$(ECO_ROUTE_ENV) ECO_ROUTE_STEP=prepare $(ECO_ROUTE_RUN) > $$log.prepare.log 2>&1 || { tail -n 20 $$log.prepare.log; exit 1; }; \
-		grep 'ECO route prepare' $$log.prepare.log; \
-		if $(ECO_ROUTE_ENV) ECO_ROUTE_STEP=scratch $(TIME) -o $$log.time $(ECO_ROUTE_RUN) > $$log.log 2>&1; then \
-			cat $$log.time; \
-			if $(ECO_ROUTE_ENV) ECO_ROUTE_STEP=splice $(TIME) -o $$log.splice.time $(ECO_ROUTE_RUN) > $$log.splice.log 2>&1; then \
-				echo "eco route: attempt $$attempt routed the changes with every other wire held"; cat $$log.splice.time; \
-				routed=1; break; \
-			fi; \
-			if [ -s $(ECO_BUILD)/7_1_eco.in_way ]; then \
-				echo "eco route: attempt $$attempt: the checker found violations with $$(grep -c . $(ECO_BUILD)/7_1_eco.in_way) held nets in them"; \
-				grep 'ECO route splice' $$log.splice.log | tail -n 2; continue; \
-			fi; \
-			echo "eco route: attempt $$attempt failed in the splice with no held net to add:"; \
-			grep 'ERROR\|^Error' $$log.splice.log | tail -n 3; break; \
-		fi; \
-		pin=$$(grep 'DRT-1231' $$log.log | grep -o '[^ ]*/[^ ().]*' | head -n 1); \
-		if [ -n "$$pin" ]; then \
-			echo "eco route: attempt $$attempt stopped at $$pin without an access point (DRT-1231)"; \
-			echo "$$pin" >> $(ECO_BUILD)/7_1_eco.blocked; \
-		elif [ -s $(ECO_BUILD)/7_1_eco.in_way ]; then \
-			echo "eco route: attempt $$attempt left violations with $$(grep -c . $(ECO_BUILD)/7_1_eco.in_way) held nets in them"; \
-			grep 'ECO route scratch' $$log.log | tail -n 1; \
-		else \
-			echo "eco route: attempt $$attempt failed with no held net or blocked pin to add:"; \
-			grep 'ERROR\|^Error' $$log.log | tail -n 3; break; \
-		fi; \
-	done; \
-	if [ $$routed = 0 ]; then \
-		echo "eco route: the changes could not be routed with the other wires held; every signal net is routed again"; \
-		$(ECO_ENV) ECO_STAGE=7_1_eco ECO_ROUTE=all $(TIME) -o $(ECO_BUILD)/7_1_eco_all.time $(OPENROAD_RUN) flow/eco_route.tcl \
-			> $(ECO_BUILD)/7_1_eco_all.log 2>&1 || { tail -n 20 $(ECO_BUILD)/7_1_eco_all.log; exit 1; }; \
-		cat $(ECO_BUILD)/7_1_eco_all.time; \
-	fi
-	@cat $(ECO_BUILD)/7_1_eco.route.txt 2>/dev/null || true
+	$(call held_route,$(ECO_BUILD),7_1_eco,$(ECO_ENV))
 
 # Threshold round on the routed ECO (eco/touchup.tcl): its extraction with
 # the updated rules, threshold swaps alone for what the routing moved, and

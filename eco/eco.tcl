@@ -1,20 +1,21 @@
 # Repair of the frozen grimma_tc under the updated kit, moving no standing cell
 #
 # Every banned instance is swapped for the nearest allowed cell of its
-# function, then slew, capacitance and setup are repaired on the parasitics
-# extracted with the updated rules; hold is only measured (the stage's
-# figures and sign-off judge it). No cell of the frozen
+# function, then slew, capacitance, hold and setup are repaired on the
+# parasitics extracted with the updated rules (eco/repair.tcl, shared with
+# the frozen flow's eco stage). No cell of the frozen
 # database moves: a threshold swap keeps its footprint and pins (the LVT and
 # SLVT LEF macros of every family are the same but for their implant
 # layers: eco/compare_footprints.py), a driver is sized up only where the
-# larger footprint fits into the filler to its right, and a new buffer goes
-# into the filler or free sites nearest the centre of the loads that it
-# takes over, with only the fillers under it taken out. The nets of new and
+# larger footprint fits into the filler to its right, and a new buffer
+# or delay cell goes into the filler or free sites nearest the loads that
+# it takes over, with only the fillers under it taken out. The nets of new and
 # resized cells are listed for the routing step (eco/route.tcl), which routes
 # them with every other wire held.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $eco_dir/place.tcl
+source $eco_dir/repair.tcl
 set_thread_count $threads
 set start [clock seconds]
 
@@ -91,13 +92,6 @@ proc allowed {name} {
     return 1
 }
 
-proc drive_strength {text} {
-    # x2 is 2, x1p5 is 1.5 and xp33 is 0.33
-    regsub {^x} $text {} text
-    regsub {^p} $text {0p} text
-    return [string map {p .} $text]
-}
-
 proc replacement {name} {
     global db
     if {![regexp {^(.+)_ASAP7_75t_(L|SL|R)$} $name -> base vt]} {
@@ -111,7 +105,7 @@ proc replacement {name} {
     if {![regexp {^(.*?)(x\d+p\d+|xp\d+|x\d+)(f|DC)?$} $base -> family drive_text variant]} {
         error "$name has no drive strength in its name, and no other threshold may replace it"
     }
-    set drive [drive_strength $drive_text]
+    set drive [eco_repair::drive_strength $drive_text]
     set larger {}
     set smaller {}
     foreach lib [$db getLibs] {
@@ -121,7 +115,7 @@ proc replacement {name} {
                 || ![allowed $other]} {
                 continue
             }
-            set other_drive [drive_strength $other_drive_text]
+            set other_drive [eco_repair::drive_strength $other_drive_text]
             set rank [list $other_drive [expr {$other_vt ne $vt}] [expr {$other_variant ne $variant}] $other]
             if {$other_drive >= $drive} {
                 lappend larger $rank
@@ -169,10 +163,12 @@ step_done "swaps of banned cells"
 
 # Setup keeps 5 ps at the extraction with the updated rules, which sign-off
 # repeats; slew and capacitance are judged at the limits themselves
-# (flow/eco_repair.tcl). Hold is not repaired here: no buffer is added for it, and the
-# threshold round on the routed ECO (eco/touchup.tcl) reports hold under its
-# 7 ps margin, since sign-off asks for 6 ps at FF.
+# (flow/eco_repair.tcl). Hold keeps 7 ps, as in the frozen flow's eco stage,
+# since sign-off asks for 6 ps at FF: an endpoint under it gets a delay cell
+# (eco/repair.tcl) that keeps its setup at 5 ps or more.
 set setup_margin_ps 5
+set hold_margin_ps 7
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
 source $flow_dir/eco_repair.tcl
 
@@ -185,99 +181,11 @@ puts "ECO electrical: $first_electrical pins over a limit, $first_swaps drivers 
 eco_place::init $block
 set dbu [$block getDbUnitsPerMicron]
 
-# Nets with a pin over its slew or capacitance limit, each with its driver
-proc violating_nets {} {
-    set nets {}
-    foreach pin_name [electrical_violators] {
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-        set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net]} {
-            dict set nets [get_full_name $net] 1
-        }
-    }
-    return [dict keys $nets]
-}
-
-proc net_driver_inst {net_name} {
-    set net [get_nets [string map {[ \\[ ] \\]} $net_name]]
-    set drivers [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {[llength $drivers] != 1} {
-        return "NULL"
-    }
-    return [sta::sta_to_db_inst [get_cells -of_objects $drivers]]
-}
-
-# Larger drives of a cell's family that repair may use, smallest first,
-# the cell's own threshold before the other
-proc larger_drives {master_name} {
-    global db
-    if {![regexp {^(.*?)(x\d+p\d+|xp\d+|x\d+)(f|DC)?_ASAP7_75t_(L|SL|R)$} $master_name -> family drive_text variant vt]} {
-        return {}
-    }
-    set drive [drive_strength $drive_text]
-    set found {}
-    foreach lib [$db getLibs] {
-        foreach master [$lib getMasters] {
-            set other [$master getName]
-            if {![regexp "^${family}(x\\d+p\\d+|xp\\d+|x\\d+)(f|DC)?_ASAP7_75t_(L|SL)\$" $other -> other_drive_text other_variant other_vt]
-                || ![allowed $other]} {
-                continue
-            }
-            set other_drive [drive_strength $other_drive_text]
-            if {$other_drive > $drive} {
-                lappend found [list $other_drive [expr {$other_vt ne $vt}] $other]
-            }
-        }
-    }
-    return [lmap entry [lsort -index 0 -real [lsort -index 1 -integer $found]] {lindex $entry 2}]
-}
-
-# Electrical repair: each violating net's driver is first sized up in place,
-# to the smallest larger drive that fits and clears the net, on the
-# extraction alone; a register is not sized, since its clock net would be
-# routed again (in a first run, SDFHx2 to SDFHx3 took one leaf net of the
-# clock tree into the routing). A net still over a limit then gets a buffer for its
-# loads at least as far from the driver as the nearest one over its limit,
-# put on the free sites nearest their centre and sized up in place until the
-# net clears. (The resizer's own buffering cannot serve: with the standing
-# cells held by dont_touch it may not reconnect their pins, RSZ-3006.)
-set resized_lines {}
-set electrical_left [violating_nets]
-foreach net_name $electrical_left {
-    set inst [net_driver_inst $net_name]
-    if {$inst eq "NULL" || ![dict exists $placed [$inst getName]]} {
-        continue
-    }
-    # A cell on a clock net is not sized: its clock pin would move, and the
-    # clock net's wires with it
-    set on_clock 0
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
-            set on_clock 1
-        }
-    }
-    if {$on_clock} {
-        lappend resized_lines [format "ECO size %-40s not sized: its clock pin is on a clock net" [$inst getName]]
-        continue
-    }
-    set original [$inst getMaster]
-    foreach candidate [larger_drives [$original getName]] {
-        set master [$db findMaster $candidate]
-        if {![eco_place::fits_in_place $inst $master]} {
-            lappend resized_lines [format "ECO size %-40s %-24s does not fit in place" [$inst getName] $candidate]
-            continue
-        }
-        $inst swapMaster $master
-        if {$net_name ni [violating_nets]} {
-            $inst swapMaster $original
-            eco_place::resize_in_place $block $inst $master
-            lappend resized_lines [format "ECO size %-40s %s -> %s in place, clears %s" [$inst getName] [$original getName] $candidate $net_name]
-            break
-        }
-        $inst swapMaster $original
-        lappend resized_lines [format "ECO size %-40s %-24s fits but leaves %s over its limit" [$inst getName] $candidate $net_name]
-    }
-}
+# Electrical repair (eco/repair.tcl): each violating net's driver is first
+# sized up in place where the larger footprint fits; a register is not
+# sized. A net still over a limit then gets a buffer, after the global
+# router has started.
+set resized_lines [eco_repair::size_in_place $block $placed allowed]
 puts [join $resized_lines \n]
 step_done "sizing in place"
 
@@ -292,99 +200,14 @@ global_route -start_incremental
 step_done "global route"
 
 
-set buffer_lines {}
 set buffer_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set buffer_index 0
-proc pin_centre {pin} {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-foreach net_name [violating_nets] {
-    set net [get_nets [string map {[ \\[ ] \\]} $net_name]]
-    set driver [get_pins -of_objects $net -filter "direction==output"]
-    if {[llength $driver] != 1} {
-        error "ECO buffer: $net_name has [llength $driver] drivers"
-    }
-    lassign [pin_centre $driver] dx dy
-    # The loads at least as far from the driver as the nearest one over its
-    # limit go to the buffer
-    set violating {}
-    foreach pin_name [electrical_violators] {
-        dict set violating $pin_name 1
-    }
-    set loads {}
-    set nearest {}
-    foreach pin [get_pins -of_objects $net -filter "direction==input"] {
-        lassign [pin_centre $pin] x y
-        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-        lappend loads [list $pin $distance $x $y]
-        if {[dict exists $violating [get_full_name $pin]] && ($nearest eq "" || $distance < $nearest)} {
-            set nearest $distance
-        }
-    }
-    if {$nearest eq ""} {
-        # Over a limit at the driver: the half of the loads farther away
-        set sorted [lsort -real -index 1 $loads]
-        set nearest [lindex $sorted [expr {[llength $sorted] / 2}] 1]
-    }
-    set group {}
-    set sx 0
-    set sy 0
-    foreach load $loads {
-        lassign $load pin distance x y
-        if {$distance >= $nearest} {
-            lappend group $pin
-            incr sx $x
-            incr sy $y
-        }
-    }
-    set count [llength $group]
-    set cx [expr {$sx / $count}]
-    set cy [expr {$sy / $count}]
-    incr buffer_index
-    set name eco_buffer_$buffer_index
-    insert_buffer -buffer_cell [lindex $buffer_cells 0] -net $net -load_pins $group \
-        -location [list [expr {double($cx) / $dbu}] [expr {double($cy) / $dbu}]] \
-        -buffer_name $name -net_name eco_net_$buffer_index
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        # The resizer may number the name
-        foreach candidate [$block getInsts] {
-            if {![dict exists $placed [$candidate getName]] && [string match ${name}* [$candidate getName]]} {
-                set inst $candidate
-            }
-        }
-    }
-    if {$inst eq "NULL"} {
-        error "ECO buffer: the buffer for $net_name was not found"
-    }
-    set distance [eco_place::place_new $block $inst $cx $cy]
-    # A larger buffer where the first leaves a pin over its limit, in place
-    set chosen [lindex $buffer_cells 0]
-    foreach cell [lrange $buffer_cells 1 end] {
-        set new_nets [list $net_name [get_full_name [get_nets -of_objects [get_pins -of_objects [get_cells [$inst getName]] -filter "direction==output"]]]]
-        set left 0
-        foreach other [violating_nets] {
-            if {$other in $new_nets} {
-                incr left
-            }
-        }
-        if {!$left} {
-            break
-        }
-        set master [$db findMaster $cell]
-        if {![eco_place::fits_in_place $inst $master]} {
-            break
-        }
-        eco_place::resize_in_place $block $inst $master
-        set chosen $cell
-    }
-    lappend buffer_lines [format "ECO buffer %-18s %-20s on %-12s %3d of %3d loads, %.2f um from their centre" \
-        [$inst getName] $chosen $net_name $count [llength $loads] $distance]
-}
+set buffer_lines [eco_repair::buffer_electrical $block $placed $buffer_cells]
 puts [join $buffer_lines \n]
 step_done "buffers"
+
+set hold_lines [eco_repair::hold_delay $block $placed $hold_margin_ps $setup_margin_ps $delay_cells]
+puts [join $hold_lines \n]
+step_done "hold"
 
 # The threshold round (flow/eco_repair.tcl), which keeps every wire: the
 # faster twin of each violating net's driver, then the resizer's threshold
@@ -451,7 +274,7 @@ dict for {name entry} $placed {
 check_placement
 
 # Figures of the repair, with the estimated parasitics of the changed nets
-set lines [concat $swap_lines $metal_free_lines $resized_lines $buffer_lines]
+set lines [concat $swap_lines $metal_free_lines $resized_lines $buffer_lines $hold_lines]
 dict for {kind count} $counts {
     lappend lines [format "ECO cells %-26s %10d" $kind $count]
 }

@@ -222,3 +222,31 @@ proc eco_place::removed_fillers {} {
     variable removed
     return $removed
 }
+
+# Swaps a cell placed in this session for a narrower master at its origin;
+# the sites that it leaves on its right are free again (filled after routing)
+proc eco_place::shrink_in_place {block inst new_master} {
+    variable runs
+    set box [$inst getBBox]
+    set shrink [expr {[[$inst getMaster] getWidth] - [$new_master getWidth]}]
+    if {[$new_master getHeight] != [[$inst getMaster] getHeight] || $shrink < 0} {
+        error "[$inst getName]: [$new_master getName] is not narrower"
+    }
+    if {![$inst swapMaster $new_master]} {
+        error "[$inst getName]: cannot swap to [$new_master getName]"
+    }
+    if {$shrink == 0} {
+        return
+    }
+    set y [$box yMin]
+    set merged {}
+    foreach run [lsort -integer -index 0 [concat [dict get $runs $y] [list [list [expr {[$box xMax] - $shrink}] [$box xMax]]]]] {
+        lassign $run a b
+        if {[llength $merged] && [lindex $merged end 1] >= $a} {
+            lset merged end 1 [expr {max([lindex $merged end 1], $b)}]
+        } else {
+            lappend merged $run
+        }
+    }
+    dict set runs $y $merged
+}

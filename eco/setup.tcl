@@ -1,9 +1,20 @@
-# Settings of the kit-update ECO: the frozen flow's, then the updated kit
+# Settings of the kit-update ECO: the frozen flow's, then the updated kit.
+# With ECO_KIT=none the platform's kit stays: the frozen flow's eco stage
+# uses the ECO's routing with held wires (eco/route.tcl) on its own build
+# folder (BUILD_DIR), stage (ECO_STAGE) and starting database
+# (ECO_START_STAGE).
 
 set eco_dir [file dirname [file normalize [info script]]]
 source [file join [file dirname $eco_dir] flow setup.tcl]
 source $flow_dir/report.tcl
-source $eco_dir/kit.tcl
+if {[info exists ::env(ECO_KIT)] && $::env(ECO_KIT) eq "none"} {
+    set rcx_rules $platform_dir/rcx_patterns.rules
+    proc banned_cells {} {
+        return {}
+    }
+} else {
+    source $eco_dir/kit.tcl
+}
 
 if {![info exists ::env(BUILD_DIR)]} {
     set build_dir $root_dir/build/grimma_tc_eco
@@ -14,7 +25,7 @@ if {[info exists ::env(ECO_THREADS)]} {
 file mkdir $build_dir
 
 # Stages: the frozen database as it stands, the repair, and the final views
-set start_stage 7_0_start
+set start_stage [expr {[info exists ::env(ECO_START_STAGE)] ? $::env(ECO_START_STAGE) : "7_0_start"}]
 set eco_stage 7_1_eco
 set final_stage 6_final
 

@@ -1,28 +1,45 @@
-# Repair of the routed grimma_tc on extracted parasitics
+# Repair of the routed grimma_tc on its extraction, moving no standing cell
 #
-# Repair at global routing works on estimated parasitics, and detailed routing
-# can take back some of its margins. This step repairs slew, capacitance, setup
-# and hold on the extracted parasitics at both corners, legalizes only what
-# changed, and lists the nets to route again; flow/eco_route.tcl routes them.
+# Repair at global routing works on estimated parasitics, and detailed
+# routing takes back some of its margins. This stage repairs what the
+# extraction of the routed wires leaves under the stage's targets, with the
+# kit-update ECO's methods and code (eco/repair.tcl, eco/place.tcl):
+# - slew and capacitance: the faster twin of each violating net's driver,
+#   then a driver sized up where the larger footprint fits into the filler
+#   to its right, then a buffer for the far loads;
+# - hold: a delay cell in front of each endpoint under the target, in the
+#   filler sites nearest it, keeping the endpoint's setup;
+# - setup: threshold swaps alone.
+# No standing cell moves, and only the fillers under new or grown cells are
+# taken out. The database keeps every standing wire; the nets of new and
+# resized cells are listed (5_3_eco.nets) for the routing step
+# (eco/route.tcl), which routes them with every other wire held.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
-source $flow_dir/eco_nets.tcl
+source $root_dir/eco/place.tcl
+source $root_dir/eco/repair.tcl
+source $flow_dir/eco_repair.tcl
 set_thread_count $threads
 set start [clock seconds]
 
 read_db $build_dir/5_route.odb
 set block [ord::get_db_block]
+set db [ord::get_db]
 read_timing_views {ss ff}
 set ::clock_tree_built 1
-read_sdc $func_sdc
 set_wire_parasitics
 set prefix $build_dir/5_3_eco
 
-# Parasitics of the routed wires, extracted in a session of their own
+# Parasitics of the routed wires, extracted in a session of their own, and
+# then the constraints, so that the port budgets' reference pin
+# (at_mean_arrival) is chosen on the extraction, as sign-off does. Read the
+# other way round, the reference was chosen on the placement estimates, and
+# port paths read up to 6 ps apart from sign-off's at FF (eco-03).
 foreach corner {ss ff} {
     read_spef -corner $corner $build_dir/5_route.spef
 }
+read_sdc $func_sdc
 step_done "parasitics"
 
 # Cells that repair may use, as in the earlier stages. The scan enable is
@@ -31,197 +48,155 @@ set_dont_use [get_lib_cells $dont_use_cells]
 set_dont_use [get_lib_cells {*DFF*_ASAP7_75t_SL SDF*_ASAP7_75t_SL DHL*_ASAP7_75t_SL DLL*_ASAP7_75t_SL ICG*_ASAP7_75t_SL}]
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 unset_case_analysis [get_ports scan_en]
+proc allowed {name} {
+    set cells [get_lib_cells -quiet $name]
+    return [expr {[llength $cells] && ![get_property [lindex $cells 0] dont_use]}]
+}
 
-# Placement before the repair: name, master and location of every cell
-remove_fillers
+# Targets of the stage
+# - Setup is brought to 32 ps at SS, the margin that the kit-update ECO
+#   needs (the updated kit took route-07's worst path from +33.0 to
+#   +6.4 ps).
+# - Hold keeps 7 ps at FF: sign-off asks for 6 ps, and this stage's
+#   extraction and sign-off's agreed within 0.1 ps in route-05.
+# - Slew is kept 5% under the Liberty limit (304 of 320 ps): routed data
+#   nets whose slew the wire sets read up to 3.5 times their placement
+#   estimate, and route-07 ended at 316.2 ps at FF, where the updated kit
+#   then took 12 pins over the limit.
+set setup_margin_ps 32
+set hold_margin_ps 7
+set slew_margin_pct 5
+set max_slew_ps [expr {320 * (100 - $slew_margin_pct) / 100.0}]
+set_max_transition $max_slew_ps [current_design]
+set buffer_cells {BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set delay_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+
+# Placement before the repair: name, master and location of every cell,
+# fillers included, which stay where they are
 set placed {}
 foreach inst [$block getInsts] {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+eco_place::init $block
 
+# Figures on the extraction before the repair
+proc stage_figures {} {
+    set figures {}
+    dict set figures setup_ss [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] max]]
+    dict set figures hold_ff [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ff] min]]
+    dict set figures hold_ss [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene ss] min]]
+    dict set figures electrical [llength [electrical_violators]]
+    return $figures
+}
+set before [stage_figures]
+dict for {key value} $before {
+    puts [format "ECO before %-18s %s" $key $value]
+}
+
+# Slew and capacitance: the faster twin of each violating net's driver,
+# then sizing in place
+set first_electrical [llength [electrical_violators]]
+set first_swaps [swap_electrical_drivers [electrical_violators] allowed]
+puts "ECO electrical: $first_electrical pins over a limit, $first_swaps drivers swapped to their SLVT twins"
+set resized_lines [eco_repair::size_in_place $block $placed allowed]
+puts [join $resized_lines \n]
+step_done "sizing in place"
+
+# The incremental global router gives the resizer's estimates for the nets
+# that it changes. It starts after the trials of sizing in place, whose
+# footprints, tried and taken back, would leave it stale global routes
+# (RSZ-0074). Its end, which would route those nets again and take the wires
+# off every net on a changed cell, is never reached: the database is written
+# with every standing wire, and the routing step takes off only the wires
+# of the nets that it routes.
 global_route -start_incremental
+step_done "global route"
 
-# Setup is brought to the 32 ps that the kit-update ECO was given at SS
-# (the eco-01 record measured 25.5 ps lost to the updated kit). Hold keeps
-# 7 ps: sign-off asks for 6 ps at FF, and this extraction read 0.1 ps under
-# sign-off's in route-05 (+10.1 against +10.2).
-set slew_margin_pct 5
-set setup_margin_ps 32
-set hold_margin_ps 7
+set buffer_lines [eco_repair::buffer_electrical $block $placed $buffer_cells]
+puts [join $buffer_lines \n]
+step_done "buffers"
 
-# Two rounds, each in a session of its own (ECO_REPAIR):
-# - threshold: threshold swaps only, which keep every wire
-#   (flow/eco_repair.tcl). If they leave a slew or capacitance violation,
-#   setup under its margin or hold under its margin, the session writes
-#   $prefix.full with the reason and stops, and the stage runs again:
-# - full: from the routed database again, slew and capacitance with a small
-#   margin, setup and hold, with every move of the resizer (threshold swaps
-#   first among them). The resizer cannot repair on top of the first round's
-#   swaps, since their nets' global routes are stale (RSZ-0074 in route-06).
-source $flow_dir/eco_repair.tcl
-proc repair_may_use {name} {
-    set cells [get_lib_cells -quiet $name]
-    return [expr {[llength $cells] && ![get_property [lindex $cells 0] dont_use]}]
+set hold_lines [eco_repair::hold_delay $block $placed $hold_margin_ps $setup_margin_ps $delay_cells]
+puts [join $hold_lines \n]
+step_done "hold"
+
+# Setup by threshold swaps alone (flow/eco_repair.tcl). They follow the new
+# cells: a threshold swap by the resizer before them left a stale global
+# route on the swapped cell's net, on which buffering stopped (RSZ-0074).
+set metal_free [metal_free_repair $setup_margin_ps allowed]
+set metal_free_lines {}
+dict for {key value} $metal_free {
+    lappend metal_free_lines [format "ECO threshold round %-18s %s" $key $value]
 }
-set repair_mode [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "threshold"}]
-if {$repair_mode eq "threshold"} {
-    file delete $prefix.full
-    set metal_free [metal_free_repair $setup_margin_ps repair_may_use]
-    dict for {key value} $metal_free {
-        puts [format "ECO threshold round: %-18s %s" $key $value]
-    }
-    step_done "threshold round"
-    set left {}
-    if {[dict get $metal_free electrical_after] > 0} {
-        lappend left "[dict get $metal_free electrical_after] pins over a slew or capacitance limit"
-    }
-    if {[dict get $metal_free setup_ss] < $setup_margin_ps} {
-        lappend left [format "setup %.1f ps at SS, under %d ps" [dict get $metal_free setup_ss] $setup_margin_ps]
-    }
-    if {[dict get $metal_free hold_ff] < $hold_margin_ps} {
-        lappend left [format "hold %.1f ps at FF, under %d ps" [dict get $metal_free hold_ff] $hold_margin_ps]
-    }
-    if {[llength $left]} {
-        set full_file [open $prefix.full w]
-        puts $full_file "threshold swaps left: [join $left {, }]"
-        close $full_file
-        puts "ECO: threshold swaps left [join $left {, }]; the full repair follows in a session of its own"
-        exit 0
-    }
-} elseif {$repair_mode eq "full"} {
-    set metal_free_lines {}
-    repair_design -slew_margin $slew_margin_pct -cap_margin $slew_margin_pct
-    step_done "electrical repair"
-    repair_timing -setup -setup_margin $setup_margin_ps
-    step_done "setup repair"
-    repair_timing -hold -hold_margin $hold_margin_ps
-    step_done "hold repair"
-} else {
-    error "ECO_REPAIR is $repair_mode: threshold or full"
-}
+puts [join $metal_free_lines \n]
+step_done "threshold round"
 
-# A threshold swap keeps the cell's footprint and pins, so it needs no new
-# wires; only new and resized cells move, and the rest is locked while they
-# are legalized.
+# No standing cell moved, none but fillers left the block, and each cell
+# that changed footprint kept its origin. A threshold swap keeps the
+# footprint, which is the name without its threshold suffix.
 proc footprint {master_name} {
     regsub {_ASAP7_75t_(L|SL|R)$} $master_name {} base
     return $base
 }
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $placed $name]
-        && [footprint [lindex [dict get $placed $name] 0]] eq [footprint [[$inst getMaster] getName]]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-check_placement
-
-# Nets to route again: every signal net on a cell that is new, resized or
-# moved, and every net whose standing wires on M1 to M3 cover such a cell or
-# a pin of a net to route. The router keeps the wires of the nets that it
-# does not route, and a pin whose access points those wires cover stops it
-# (DRT-1231).
-set changed_cells 0
-set swapped_cells 0
-set swapped_insts {}
-set touched {}
-set boxes {}
+set counts {new 0 resized 0 swapped 0 moved 0 removed 0 fillers_removed 0}
+set route {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master_name [[$inst getMaster] getName]
-    set location [$inst getLocation]
-    if {[dict exists $placed $name]} {
-        set before [dict get $placed $name]
-        if {[lrange $before 1 end] eq $location} {
-            if {[lindex $before 0] eq $master_name} {
-                continue
-            }
-            if {[footprint [lindex $before 0]] eq [footprint $master_name]} {
-                incr swapped_cells
-                lappend swapped_insts $inst
-                continue
-            }
+    if {![dict exists $placed $name]} {
+        dict incr counts new
+    } else {
+        lassign [dict get $placed $name] before_master before_x before_y
+        if {[list $before_x $before_y] ne [$inst getLocation]} {
+            error "ECO: standing cell $name moved"
         }
+        if {$before_master eq $master_name} {
+            continue
+        }
+        if {[footprint $before_master] eq [footprint $master_name]} {
+            dict incr counts swapped
+            continue
+        }
+        dict incr counts resized
     }
-    incr changed_cells
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set touched [$net getName] $net
+            dict set route [$net getName] 1
         }
     }
-    set box [$inst getBBox]
-    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set pin_bloat [expr {[$block getDbUnitsPerMicron] / 10}]
-dict for {name net} $touched {
-    foreach iterm [$net getITerms] {
-        set box [$iterm getBBox]
-        lappend boxes [list [expr {[$box xMin] - $pin_bloat}] [expr {[$box yMin] - $pin_bloat}] \
-            [expr {[$box xMax] + $pin_bloat}] [expr {[$box yMax] + $pin_bloat}]]
-    }
-}
-set crossing [covering_nets $block $boxes {M1 M2 M3} $touched]
-foreach net $crossing {
-    dict set touched [$net getName] $net
-}
-set crossing [llength $crossing]
-set removed_cells 0
+set removed_fillers [eco_place::removed_fillers]
 dict for {name entry} $placed {
     if {[$block findInst $name] eq "NULL"} {
-        incr removed_cells
-    }
-}
-# The repair's own session takes the wires off every net on a changed or
-# swapped cell: the resizer's parasitics and the end of the incremental
-# global route both route such nets again as dirty nets. So with threshold
-# swaps alone, this session writes the swaps to a list, and the routing step
-# applies them to the routed database itself, in a session without the
-# global router, where every wire stays (19 nets of route-05's database lost
-# theirs otherwise). With new, resized or moved cells, the nets on swapped
-# cells are routed again too.
-set physical [expr {$changed_cells || $removed_cells}]
-set swaps_file [open $prefix.swaps w]
-if {$physical} {
-    foreach inst $swapped_insts {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set touched [$net getName] $net
-            }
+        if {$name ni $removed_fillers} {
+            error "ECO: standing cell $name was removed"
         }
-    }
-} else {
-    foreach inst $swapped_insts {
-        puts $swaps_file [list [$inst getName] [[$inst getMaster] getName]]
+        dict incr counts fillers_removed
     }
 }
-close $swaps_file
-dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-puts "ECO: $changed_cells cells new, resized or moved, $swapped_cells swapped in threshold, $removed_cells removed, [dict size $touched] nets to route again ($crossing of them only for their wires over a changed cell or pin)"
-if {$physical} {
-    global_route -end_incremental -congestion_report_file $prefix.congestion.rpt
-}
-step_done "global route of the changes"
+check_placement
 
-# The nets to route again, for the routing step
-set nets_file [open $prefix.nets w]
-puts $nets_file [join [dict keys $touched] \n]
-close $nets_file
-if {$physical} {
-    write_stage_db $build_dir/5_3_eco_repaired
-} else {
-    file copy -force $build_dir/5_route.odb $build_dir/5_3_eco_repaired.odb
+# Figures of the repair, with the estimated parasitics of the changed nets
+set after [stage_figures]
+set lines [concat $resized_lines $buffer_lines $hold_lines $metal_free_lines]
+dict for {kind count} $counts {
+    lappend lines [format "ECO cells %-26s %10d" $kind $count]
 }
+lappend lines [format "ECO nets to route %18d" [dict size $route]]
+foreach key {setup_ss hold_ff hold_ss electrical} {
+    lappend lines [format "ECO %-20s before %8.1f, after (estimate) %8.1f" $key [dict get $before $key] [dict get $after $key]]
+}
+set report [open $prefix.repair.txt w]
+puts $report [join $lines \n]
+close $report
+puts [join [lrange $lines end-[expr {[dict size $counts] + 4}] end] \n]
+
+set nets_file [open $prefix.nets w]
+puts $nets_file [join [lsort [dict keys $route]] \n]
+close $nets_file
+
+# The database keeps every standing wire: the global router's end is not
+# reached, and no wire is taken off here
+write_stage_db ${prefix}_repaired
+step_done "written"

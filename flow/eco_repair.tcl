@@ -44,8 +44,8 @@ proc swap_electrical_drivers {pins allowed_proc} {
     set swapped 0
     set seen {}
     foreach pin_name $pins {
-        set pin [get_pins -quiet [string map {[ \\[ ] \\]} $pin_name]]
-        if {[llength $pin] != 1} {
+        set pin [sta::find_pin $pin_name]
+        if {$pin eq "NULL"} {
             error "electrical violator $pin_name: no such pin"
         }
         set net [get_nets -quiet -of_objects $pin]

@@ -15,7 +15,6 @@ set prefix $build_dir/$stage
 read_db $prefix.odb
 read_timing_views {ss ff}
 set ::clock_tree_built 1
-read_sdc $func_sdc
 set_wire_parasitics
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -24,5 +23,8 @@ file rename -force $prefix.spef.tmp $prefix.spef
 foreach corner {ss ff} {
     read_spef -corner $corner $prefix.spef
 }
+# The constraints after the parasitics, so that the port budgets' reference
+# pin (at_mean_arrival) is chosen on the extraction, as sign-off does
+read_sdc $func_sdc
 set prefix $build_dir/${stage}.extracted
 write_stage_report $prefix
