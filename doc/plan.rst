@@ -567,28 +567,41 @@ times the slew of its placement estimate (339.0 ps at FF in route-06, against 32
 route-07, 101 nets were split with 579 buffers, and the worst SE pin read 93.6 ps at FF.
 
 Timing repair runs after the tree and after global routing, at SS and FF together, with 30 ps
-of setup margin, and hold margins of 5 ps after the tree and 22 ps at global routing. route-06
-lost 12.5 ps of hold on its port paths between global routing and extraction, which left its
-eco stage under 7 ps and made it add buffers and route every net again; with 22 ps, route-07's
-eco stage had +11.0 ps and changed only thresholds, at the cost of about 3,100 more hold
-buffers at global routing (4,154 there, runs/route-07-release). The eco
-stage then works on the routed database, on the routed wires extracted with the platform's
-rules. It first changes only thresholds, since an L cell and its SL twin have the same
-footprint and pins and so need no new wire: setup is repaired to 32 ps at SS by the resizer's
-threshold move alone, and a net over a slew or capacitance limit gets the SL twin of its
-driver. Whatever that leaves (slew or capacitance, setup under 32 ps, or hold under 7 ps at
-FF) is repaired in a session of its own, from the routed database again, with every move of the
-resizer: the resizer cannot work on top of the first session's swaps, whose nets' global routes
-are stale. Only the new and resized cells are legalized, and the nets on changed and swapped
-cells and the nets whose M1 to M3 wires cover them are listed. Up to 200 listed nets are routed
-over the standing wires; above that, or where that attempt fails, every signal net is routed
-again, after a global route of every net where the database lacks guides (the routing step
-keeps guides only for the nets it routes). Threshold swaps alone are applied to the routed database in the
-routing step's own session, since the repair session's global router would route the swapped
-cells' nets again and take their wires off, and that step fails if any signal net is left
-without wires. The final database, GDS and sign-off come from that stage. The stage does not
-repair what a full reroute itself changes; in route-06 the full reroute took one scan-enable
-net over its slew limit, which the split above now prevents at its cause.
+of setup margin, and hold margins of 5 ps after the tree and 15 ps at global routing. The 15 ps come from the
+measured gap between global routing's estimate and the extraction on route-07's endpoints at FF
+(runs/route-08-hold): the median change lies between -2.7 and -0.3 ps in every class that
+binds, and 60 of 5,334 endpoints lose more than 8 ps, so global routing keeps the eco stage's
+7 ps plus 8 ps, and the eco stage repairs the tail where it is measured. The estimate's clock
+arrivals are 15 to 26 ps late against the extraction (the platform's layer table makes the
+clock wires about 25% too heavy), but that shift largely cancels between launch and capture,
+and correcting the table did not narrow the gap. route-07 kept 22 ps, at about 3,100 more
+hold buffers.
+
+The eco stage then works on the routed database, on the routed wires extracted with the
+platform's rules, and reads the extraction before the constraints, so that the port budgets'
+reference register is chosen on the extraction, as sign-off does. It repairs with the
+kit-update ECO's methods and code, and moves no standing cell:
+
+- slew and capacitance, with slew kept 5% under the Liberty limit (304 of 320 ps): the SL twin
+  of each violating net's driver, then the driver sized up where the larger footprint fits
+  into the filler to its right (registers are not sized, since their clock net would move),
+  then a buffer for the far loads in the filler sites nearest their centre;
+- hold under 7 ps at FF: a delay cell (HB1 to HB4) in front of each such endpoint, in the
+  filler sites nearest it, the smallest that brings it to 7 ps while its setup keeps 32 ps
+  or what it had;
+- setup under 32 ps at SS: threshold swaps alone, after the new cells.
+
+Only the fillers under new or grown cells are taken out. The repair session never ends its
+incremental global route, so its database keeps every standing wire. The nets of new and
+resized cells are then routed in a scratch session read from DEF, where every other net is
+held as special wires, spliced back with the router's checker run around each routed net,
+and compared net by net with the routed database (only the listed nets may differ), as the
+kit-update ECO does; where the checker finds a held net in a violation, the next of up to
+three attempts shows that net to the router as a plain wire. Only if every attempt fails is
+every signal net routed again, and the reason is printed. A fresh extraction gives the
+stage's figures, each mode and corner in a session of its own, as sign-off times them. The
+final database, GDS and sign-off come from that stage.
+
 
 Kit-update ECO
 --------------

@@ -47,16 +47,21 @@ detailed_placement
 global_route -end_incremental
 step_done "electrical repair"
 
-# route-03 lost up to 16 ps of hold at FF between these estimates and
-# extraction, and route-06 12.5 ps: its input-port paths, at +15.0 ps here,
-# read +2.5 ps on the extraction after detailed routing, as their registers'
-# clock arrivals moved against the port budgets' reference. The eco stage
-# keeps 7 ps of hold, and where threshold swaps can't give it, it adds
-# buffers and then routes every signal net again (80 minutes in route-06).
-# 22 ps here leaves the eco stage hold without new cells; 25 ps added about
-# 3,000 buffers in route-04.
+# Hold margin from the measured gap between these estimates and the
+# extraction after detailed routing. On route-07's endpoints at FF
+# (runs/route-08-hold), the median change is -2.7 to -0.3 ps in every class
+# that binds, and 60 of 5,334 endpoints lose more than 8 ps (the worst, a
+# scan link, 15.6 ps). 15 ps is the eco stage's 7 ps plus those 8 ps; the eco
+# stage then puts a delay cell into the filler nearest each endpoint that
+# the extraction leaves under its 7 ps, and routes only those nets with
+# every other wire held. route-07 kept 22 ps here, which covered all but 3
+# endpoints at the cost of about 3,100 more hold buffers (4,154 here against
+# 1,190). The estimate's clock arrivals are 15 to 26 ps late against the
+# extraction, as its layer table makes the clock wires too heavy, but the
+# gap at the endpoints comes from the difference of launch and capture, so
+# correcting the table did not narrow it (runs/route-08-hold).
 set setup_margin_ps 30
-set hold_margin_ps 22
+set hold_margin_ps 15
 # The port budgets' reference pins are chosen again on the routed tree
 estimate_parasitics -global_routing
 read_sdc $func_sdc
