@@ -7,6 +7,32 @@ synth = "build/grimma_tc/1_synth.v"
 odb = "build/grimma_tc/6_final.odb"
 gds = "build/grimma_tc/6_final.gds"
 
+# Corners and platform: the kit's SS, TT and FF with its Liberty and the
+# platform's extraction rules, and the platform's LEFs, named as the
+# kit-update ECO's configuration names the updated kit's. The static drop
+# check then takes M8 and M9 at 0.336 and 0.356 ohm a square, as in the
+# ECO's sign-off; with neither named it took 0.401 for both (and with the
+# rules alone as well, in a trial on route-07: 1.92% against 1.77% with the
+# LEFs named), so that the frozen design's and the ECO's drop figures stand
+# on the same resistances.
+[[corner]]
+name = "SS"
+rcx = "$FLOW_HOME/platforms/asap7/rcx_patterns.rules"
+
+[[corner]]
+name = "TT"
+rcx = "$FLOW_HOME/platforms/asap7/rcx_patterns.rules"
+
+[[corner]]
+name = "FF"
+rcx = "$FLOW_HOME/platforms/asap7/rcx_patterns.rules"
+
+[platform]
+lef = [
+    "$FLOW_HOME/platforms/asap7/lef/asap7_tech_1x_201209.lef",
+    "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef",
+]
+
 # Modes
 [[mode]]
 name = "func"
