@@ -736,7 +736,7 @@ resized, so it has fewer. The seven others in route-06 are ``AND4x1``, ``AO222x2
 The frozen layout
 ~~~~~~~~~~~~~~~~~
 
-The frozen layout is route-07's final database: the frozen RTL of commit 8629706 built by the
+Until release 1.2, the frozen layout is route-07's final database: the frozen RTL of commit 8629706 built by the
 flow of commit 9234db9 from a clean checkout, signed off (SIGNOFF PASS, runs/route-07-release).
 Commit 9319a0f changed only the fallback of the eco stage's routing step, which route-07 did
 not take; make rebuilt the eco stage and the final views at that commit, and the final
@@ -757,6 +757,14 @@ clock nets among them, kept shape for shape. A clean-checkout ``make signoff`` a
 rebuilt route-07 and eco-04 byte for byte (the GDS's and SPEF's time stamps apart), both
 ended SIGNOFF PASS, ``signoff run --release`` ended SIGNOFF PASS for both, and ``make
 handoff`` built and read back both sets of views (runs/release-1.1).
+
+route-08 (runs/route-08-hold) is the frozen layout that the repository now builds, meant for
+release 1.2: the same RTL, constraints, floorplan, pins, power grid and clock structure as
+route-07, with 15 ps of hold at global routing and the eco stage's delay cells where the
+extraction leaves less than 7 ps. It ends SIGNOFF PASS with 1,998 hold buffers against
+route-07's 4,957, hold +7.2 ps at FF, setup +32.2 ps at SS and the same LEF abstract. It was
+built in a working build folder from route-07's rebuilt clock-tree database; release 1.2's
+clean-checkout run has not been made, so release 1.1 stays the released design.
 
 route-06 (flow of commit 0b3d515) was the ECO's first start (runs/eco-02); it was not signed
 off, on the slew of one scan-enable net.

@@ -45,6 +45,8 @@ rel-1.0   40,987 cells    both, released       +33.0     0    +11.0   0         
 eco-04    40,987 cells    ECO, signed off      +6.4      0    +12.0   0         0    46,712   6,766 um2
 rel-1.1   40,987 cells    both, released       +33.0     0    +11.0   0         0    46,710   6,766 um2
           (ECO)           ECO, released        +6.4      0    +12.0   0         0    46,712   6,766 um2
+route-08  40,987 cells    routed, streamed     +32.2     0    +7.2    0         0    43,751   6,463 um2
+eco-05    40,987 cells    ECO, signed off      +9.3      0    +8.2    0         0    43,752   6,464 um2
 ========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
 
 Records:
@@ -97,3 +99,9 @@ Records:
   table against eco-03, the IR drop's cause, SIGNOFF PASS and the hand-off views.
 - release-1.1.rst: route-07 and eco-04 rebuilt from a clean checkout at commit 6ac1188, byte
   for byte as before, SIGNOFF PASS and release runs for both, and both sets of hand-off views.
+- route-08-hold.rst: why global routing's hold estimate and the extraction disagree, on
+  route-07's endpoints by class (the clock wires' RC and the port budgets' reference tried as
+  causes), the 15 ps margin from that gap, and route-08 with the eco stage's delay cells and
+  held-wire routing: SIGNOFF PASS with 1,998 hold buffers (layout in route-08-layout.png).
+- eco-05-kit-update.rst: the kit-update ECO on route-08, one buffer and two nets routed with
+  every other wire held, SIGNOFF PASS, and the before-and-after table against eco-04.
