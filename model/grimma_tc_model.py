@@ -94,7 +94,8 @@ class Model:
         self.lookup_enable = True
         self.report_enable = True
         self.bump_count = 0
-        self.scrub_done = False
+        # sequential fetches miss until the first lookup, as after a scrub
+        self.scrub_done = True
 
     # fill links
     def line(self, address, data):

@@ -257,9 +257,13 @@ module tc_apb (
     end
   end
 
+  // The answer stays as it is while the acknowledge is high, in reset too: the pclk side samples
+  // it once it sees the acknowledge. A reset that comes after the answer leaves it unchanged.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      response_error <= 1'b1;
+      if (!acknowledge) begin
+        response_error <= 1'b1;
+      end
     end else if (complete) begin
       response_error <= 1'b0;
     end

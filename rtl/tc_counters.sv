@@ -18,20 +18,26 @@ module tc_counters (
   output logic [31:0] counter_value
 );
 
-  // Events registered here, since they come from across the block
+  // Events registered here, since they come from across the block. The reset clears them, so
+  // that an event of the cycle before a one-cycle reset is not counted after it.
   logic [7:0] event_reg;
   logic       second_store_hit;
 
   always_ff @(posedge clk) begin
-    event_reg[0] <= ev_lookup;
-    event_reg[1] <= ev_lookup_hit;
-    event_reg[2] <= ev_seq;
-    event_reg[3] <= ev_seq_miss;
-    event_reg[4] <= ev_install;
-    event_reg[5] <= ev_install_drop;
-    event_reg[6] <= |ev_store_hit;
-    event_reg[7] <= ev_line;
-    second_store_hit <= &ev_store_hit;
+    if (!rst_n) begin
+      event_reg <= 8'd0;
+      second_store_hit <= 1'b0;
+    end else begin
+      event_reg[0] <= ev_lookup;
+      event_reg[1] <= ev_lookup_hit;
+      event_reg[2] <= ev_seq;
+      event_reg[3] <= ev_seq_miss;
+      event_reg[4] <= ev_install;
+      event_reg[5] <= ev_install_drop;
+      event_reg[6] <= |ev_store_hit;
+      event_reg[7] <= ev_line;
+      second_store_hit <= &ev_store_hit;
+    end
   end
 
   logic [31:0] count [8];

@@ -417,11 +417,13 @@ module tc_lookup (
 
   assign beat_valid = is_request(s3_kind);
 
-  // Scrub-done flag: a completed scrub makes sequential fetches miss until the next lookup
-  // passes cycle 3. A completion in the same cycle as that lookup leaves the flag set.
+  // Scrub-done flag: a completed scrub or a core reset makes sequential fetches miss until the
+  // next lookup passes cycle 3. A completion in the same cycle as that lookup leaves the flag set.
+  // The reset sets every generation to 0 and disarms every page, so a translation continued from
+  // before it could match its page's generation again with no store able to bump it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      scrub_done_flag <= 1'b0;
+      scrub_done_flag <= 1'b1;
     end else if (scrub_complete) begin
       scrub_done_flag <= 1'b1;
     end else if (!hold && (s2_kind == KIND_LOOKUP)) begin

@@ -78,7 +78,7 @@ module tc_tag_array (
   assign scrub_block = (scrub_state != SCRUB_IDLE) || scrub_want;
   assign scrub_request = (scrub_state == SCRUB_READ) || (scrub_state == SCRUB_WRITE);
   assign scrub_reading = (scrub_state == SCRUB_READ);
-  assign scrub_urgent = (wait_count >= 3'd6);
+  assign scrub_urgent = (wait_count >= 3'd5);
 
   // A set is done when its read finds nothing stale or when its write-back is granted
   assign set_done = ((scrub_state == SCRUB_WAIT) && scrub_result && (scrub_stale == 4'd0))
@@ -137,9 +137,11 @@ module tc_tag_array (
     end
   end
 
-  // Wait for a slot, so that a step which finds no free slot takes one
+  // Cycles since the last granted slot, so that a running scrub takes one at least every 8
+  // cycles: the count runs on while a step waits for its read's result, and the urgency at 5
+  // adds the steal cycle and the slot itself
   always_ff @(posedge clk) begin
-    if (!rst_n || !scrub_request || scrub_grant) begin
+    if (!rst_n || (scrub_state == SCRUB_IDLE) || scrub_grant) begin
       wait_count <= 3'd0;
     end else if (wait_count != 3'd7) begin
       wait_count <= wait_count + 3'd1;

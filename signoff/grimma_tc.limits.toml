@@ -1,7 +1,7 @@
 # grimma_tc: the specification's limits. Paths, modes, macros and exceptions belong in signoff/grimma_tc.toml.
 kind = "block"
 kit = "asap7"
-cells = 90000
+cells = 45000
 
 [limits]
 ir_drop_pct = 2.5

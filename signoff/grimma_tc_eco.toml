@@ -182,7 +182,7 @@ reason = "the four-phase request and acknowledge of APB accesses, and the core's
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb.held_code[*]_reg", "u_apb.held_write_reg", "u_apb.held_data[*]_reg", "u_apb.response_data[*]_reg", "u_apb.response_error_reg"]
-reason = "held by the four-phase handshake: the address, write flag and data are stable while the request is high, and the read data and error while the acknowledge is high"
+reason = "held by the four-phase handshake: the address, write flag and data are stable while the request is high, and the read data and error while the acknowledge is high, through a clk reset too"
 
 
 # Port budgets in shift mode
