@@ -166,8 +166,13 @@ module tc_lookup (
   assign slot_free = (request_kind == KIND_NONE) && !hold && !clear_busy;
   assign op_wants_slot = (op_state == STATE_CHECK_SLOT) || (op_state == STATE_WRITE_SLOT)
                       || (op_state == STATE_FENCE_SLOT);
-  assign op_grant = slot_free && op_wants_slot;
-  assign scrub_grant = slot_free && !op_wants_slot && scrub_request;
+  // An urgent scrub step goes before a waiting operation, so that a running scrub takes a slot
+  // at least every 8 cycles while fences follow the bumps.
+  logic scrub_first;
+
+  assign scrub_first = scrub_request && scrub_urgent;
+  assign op_grant = slot_free && op_wants_slot && !scrub_first;
+  assign scrub_grant = slot_free && scrub_request && (!op_wants_slot || scrub_first);
 
   // Cycle 1: tag read. A held stage reads the row of the slot it holds again, so that the
   // macro output is still that slot's when the pipeline moves.
