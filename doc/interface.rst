@@ -12,7 +12,7 @@ Parameters
 =====================  =====  ================================================================
 parameter              value  effect
 =====================  =====  ================================================================
-``FETCH_QUEUE_DEPTH``  6      fetch queue entries, 4 to 7, set at the first placement. Only
+``FETCH_QUEUE_DEPTH``  5      fetch queue entries, 4 to 7, set at the first placement. Only
                               the timing of ``fetch_ready`` while decode stalls depends on it.
 ``SCAN_CHAINS``        12     width of ``scan_in`` and ``scan_out``
 =====================  =====  ================================================================
@@ -78,11 +78,13 @@ Transfers
 ---------
 
 Every clk interface is a valid/ready link. A transfer happens on a rising edge of ``clk`` at
-which valid and ready are both high. A sender that raises valid keeps it high, with its data
-stable, until the transfer. This holds for the block's own ``bundle_valid`` and
-``report_valid`` too, except that a reset of the clk domain drops them and that clearing
-CTRL.REPORT_EN withdraws a report. A ready may rise and fall in any cycle, and every ready of
-the block is low in every cycle in which its domain is in reset.
+which valid and ready are both high, and a transfer in cycle c is the one at the edge that ends
+cycle c. Every cycle count in this document counts that way, such as the latency of 8 cycles and
+the store loop's n+5. A sender that raises valid keeps it high, with its data stable, until the
+transfer. This holds for the block's own ``bundle_valid`` and ``report_valid`` too, except that
+a reset of the clk domain drops them and that clearing CTRL.REPORT_EN withdraws a report. A
+ready may rise and fall in any cycle, and every ready of the block is low in every cycle in
+which its domain is in reset.
 
 
 Fetch requests and beats
@@ -149,8 +151,8 @@ and the block returns one 256-bit beat a cycle. ``fetch_ready`` is low only:
   CLEAR, one for a fence, one or two for each set of a scrub and one for a line that has
   waited 8 cycles.
 
-A slot is taken from a cycle in which decode sends no request when such a cycle comes in time,
-so with idle cycles the slots cost decode nothing.
+A slot can fall in a cycle in which decode sends no request, and then costs decode nothing, but
+which cycles the slots use is free within the costs listed above.
 
 
 Fill links
@@ -243,7 +245,9 @@ Stores
 Either store port takes any store, and ``storeN_line`` is guest address bits 39:6. Each port
 registers its store at the east edge, and the store goes from there to the bank given by its
 line bit 6. A bank serves one access a cycle. Of two stores waiting for one bank the older goes
-first, and stores of equal age alternate between the ports. An ARM or RETIRE takes one cycle of
+first, and between stores of equal age the bank's turn decides. Each bank keeps its own turn,
+which goes to the port that lost after every cycle in which stores of both ports want that bank
+and one of them goes, whether age or the turn decided it. An ARM or RETIRE takes one cycle of
 its bank, and only when no waiting store would then wait more than two cycles. A store
 therefore waits at most two cycles in its port register. ``storeN_ready`` is low while the port
 register holds a store that does not leave in that cycle, and in reset, so it is low at most
@@ -267,11 +271,11 @@ Page reports
 
 ``report_valid`` is high while a report is presented. A report is loaded when a pending flag is
 set and CTRL.REPORT_EN is 1, choosing the index after the last one presented in rotating order
-(wrapping from 511 to 0). ``report_page`` is the page index and ``report_gen`` its generation,
-read in the cycle before the report is first presented. Both stay stable until the report is
-accepted. Acceptance clears the flag, unless a store hit on that page was applied in any cycle
-from the read to the acceptance. The flag then stays set and a second report with the newer
-generation follows.
+(wrapping from 511 to 0). After a core reset, when none has been presented, the search starts at
+index 0. ``report_page`` is the page index and ``report_gen`` its generation, read in the cycle
+before the report is first presented. Both stay stable until the report is accepted. Acceptance
+clears the flag, unless a store hit on that page was applied in any cycle from the read to the
+acceptance. The flag then stays set and a second report with the newer generation follows.
 
 A report is presented within 4 cycles of the edge that sets its flag when no other report is
 presented or pending and no PAGE_STATUS read is in progress. ``report_ready`` loads the output
@@ -286,15 +290,20 @@ Scrub
 
 The block counts generation bumps, saturating at 7, from the start of the last completed scrub
 (STATUS.BUMP_COUNT). A scrub starts when the count is 3 or more and none runs, or when
-CMD.SCRUB is written with 1. It waits for an INSTALL or CLEAR in progress. It reads every set
-and clears each valid entry whose generation differs from its page's current one, which changes
-no beat, since those entries miss anyway. It takes a slot at least once every 8 cycles, so it
-completes within about 4,100 cycles even while decode streams.
+CMD.SCRUB is written with 1. It waits for an INSTALL or CLEAR in progress. An INSTALL or CLEAR
+accepted while a scrub runs waits for it and does not hold off the next scrub, so while store
+hits keep the count at 3 or more it can wait through several scrubs in a row. A scrub reads every
+set and clears each valid entry whose generation differs from its page's current one, which
+changes no beat, since those entries miss anyway. It takes a slot at least once every 8 cycles,
+counted from its last one, except that a fence waiting for a slot goes first and can stretch
+that to 11. It therefore completes within about 4,100 cycles even while decode streams, and
+within about 5,650 if fences take the slots that it wants.
 
 When a scrub completes, the bumps counted since its start become the new count, and the
-scrub-done flag is set. The flag is cleared when the next lookup passes its generation check,
-and while it is set every sequential fetch misses. STATUS.SCRUB_BUSY is set from the request
-for a scrub to its completion, and STATUS.SCRUB_DONE_FLAG shows the flag.
+scrub-done flag is set. A core reset sets the flag too (see Resets). The flag is cleared when
+the next lookup passes its generation check, and while it is set every sequential fetch misses.
+STATUS.SCRUB_BUSY is set from the request for a scrub to its completion, and
+STATUS.SCRUB_DONE_FLAG shows the flag.
 
 A completion also makes at most one lookup miss, whether or not its entry is current. If the
 pipeline moves in the completion cycle, it is the lookup accepted two cycles before, if any,
@@ -309,17 +318,22 @@ APB
 
 The APB slave follows the AMBA 3 APB protocol with ``apb_pready`` and ``apb_pslverr``, on
 ``pclk``. ``apb_pready`` comes from a register, so every access has at least one wait state. ID
-and unmapped addresses are answered in the pclk domain, normally with one wait state. Every
-other register lives in the clk domain and is reached through a four-phase request and
-acknowledge with held address and data. Such an access has at least two wait states and, while
-the clk domain runs, ends within 12 pclk cycles of its setup phase. ``apb_prdata`` is valid in
+and unmapped addresses are answered in the pclk domain with one wait state. Every other register
+lives in the clk domain and is reached through a four-phase request and acknowledge with held
+address and data. Such an access has at least two wait states and, while the clk domain runs,
+ends within 12 pclk cycles of its setup phase. An access to a clk register that the APB side
+refuses, because it already sees the clk domain in reset, is answered in the pclk domain with
+``apb_pslverr`` after one wait state. An access of any kind whose setup phase is the first or
+second pclk cycle after the end of an access that went through the handshake has two or one wait
+states more, because the pclk side is still closing that handshake. ``apb_prdata`` is valid in
 the cycle in which ``apb_pready`` is high, and is zero for writes and errors.
 
 An access ends with ``apb_pslverr`` high when:
 
 * its address is not in the register table, including any address with bits 1:0 not zero,
-* it is to a clk register and the clk domain is in reset when it starts or when its request
-  reaches the clk side.
+* it is to a clk register and the clk domain is in reset when it starts, or at any time from
+  when its request reaches the clk side until the clk side has answered it, which takes two clk
+  cycles (five for PAGE_STATUS).
 
 The APB side sees the clk domain's reset through a synchronizer, two pclk edges late, so an
 access that starts within that time after ``rst_n`` rises also ends with ``apb_pslverr``. An
@@ -330,8 +344,9 @@ and ends without error. Unused register bits read as zero and are ignored on wri
 offset      name         access  reset        fields
 ==========  ===========  ======  ===========  ==============================================
 0x000       ID           ro      0x4754_4301  identity, held in the pclk domain
-0x004       CTRL         rw      0x3          [0] LOOKUP_EN, [1] REPORT_EN
-0x008       STATUS       ro      0x1          [0] CLEAR_BUSY, [1] SCRUB_BUSY, [4:2] BUMP_COUNT,
+0x004       CTRL         rw      0x3          [0] LOOKUP_EN, taken by each request at its
+                                              generation check, [1] REPORT_EN
+0x008       STATUS       ro      0x21         [0] CLEAR_BUSY, [1] SCRUB_BUSY, [4:2] BUMP_COUNT,
                                               [5] SCRUB_DONE_FLAG
 0x00C       CMD          wo      0x0          [0] SCRUB, writing 1 starts a scrub unless one
                                               runs, reads as 0
@@ -342,8 +357,9 @@ offset      name         access  reset        fields
                                               wraps, any write sets it to 0
 ==========  ===========  ======  ===========  ==============================================
 
-STATUS reads 0x1 right after a core reset because the tag clear is running. The counters count
-these events.
+STATUS reads 0x21 right after a core reset, because the tag clear is running and the reset sets
+the scrub-done flag. Once the clear has finished it reads 0x20 until a lookup passes its
+generation check. The counters count these events.
 
 =======  ==============================================
 counter  event
@@ -358,8 +374,12 @@ counter  event
 7        line written
 =======  ==============================================
 
-An event is counted a few cycles after it happens, so a read returns the count of a cycle
-during the access and may leave out the events of the last few cycles before it.
+An event is in the count at most 3 cycles after it happens, so a read returns the count of one
+cycle during the access and may leave out the events of the three cycles before it. A request's
+event happens at its acceptance, a hit or sequential-fetch miss at its generation check, a
+performed INSTALL at its tag write, a dropped INSTALL in the cycle after its check, a store hit
+in the cycle at whose end its bump is applied, and a line when it is written. No event from
+before a core reset is counted after it.
 
 
 Resets
@@ -391,14 +411,16 @@ correct. The logic leaves reset just after F2.
      - low until the first request's beat
    * - ``fill_line_ready``
      - low
-     - high from F3 on at the latest, a line is then accepted and written as usual
+     - rises just after F3 at the latest (just after F1 with ``test_mode``), so the first line
+       can be taken at F4, and it is written as usual
    * - ``fill_inst_ready``
      - low
      - low during the tag clear, high by the 261st rising edge after F1
    * - ``store0_ready``, ``store1_ready``
      - low
-     - high from F3 on at the latest, stores are checked against the reset state (nothing
-       armed) and miss
+     - rise just after F3 at the latest (just after F1 with ``test_mode``), so the first store
+       can be taken at F4, and stores are checked against the reset state (nothing armed) and
+       miss
    * - ``report_valid``
      - low, a report not yet taken is lost with its flag
      - low until a store hit
@@ -407,9 +429,12 @@ correct. The logic leaves reset just after F2.
      - reset values, normal accesses once the APB side has seen the release
 
 A reset of the clk domain alone clears the tag array (by the sweep), every generation to 0,
-every armed flag, every pending report, the bump counts, the scrub-done flag, the counters,
-CTRL, PAGE_SEL and the fill unit. Bundle contents are not reset. L2 and the load-store unit may
-keep their valids high through the reset, and the held transfer is then taken after it.
+every armed flag, every pending report, the bump counts, the counters, CTRL, PAGE_SEL and the
+fill unit, and it sets the scrub-done flag. Every sequential fetch then misses until the first
+lookup after the reset passes its generation check. Without this, a translation continued from
+before the reset could match its page's generation again, on a page that no store can bump
+because it is not armed. Bundle contents are not reset. L2 and the load-store unit may keep
+their valids high through the reset, and the held transfer is then taken after it.
 
 A reset of the pclk domain alone ends an access in progress without a response, leaves
 ``apb_pready`` and ``apb_pslverr`` low while it lasts, and changes nothing in the clk domain.
@@ -472,7 +497,8 @@ after its transfer in which either fill ready is high. The last column names the
      - It is taken after the reset and dropped, since no page is armed after a reset.
      - S4
    * - An INSTALL or CLEAR during a scrub
-     - It waits until the scrub completes, so a scrub write-back never erases it.
+     - It waits until the scrub completes, and through the next one too when the count at
+       completion starts it at once (see Scrub). A scrub write-back never erases it.
      - M4
    * - Two INSTALLs to one set and way
      - The later one replaces the earlier. Several valid ways with one tag and a current
@@ -483,8 +509,8 @@ after its transfer in which either fill ready is high. The last column names the
        different banks in one cycle are checked together.
      - S6
    * - Two stores for one bank in one cycle
-     - The older goes first, and stores of equal age alternate between the ports. Neither
-       waits more than two cycles.
+     - The older goes first, and between stores of equal age the bank's turn decides (see
+       Stores). Neither waits more than two cycles.
      - S6
    * - A store and an ARM or RETIRE on one bank
      - The operation takes one cycle of the bank, and only when no store would then wait
@@ -571,8 +597,10 @@ after its transfer in which either fill ready is high. The last column names the
        loading in that cycle waits one cycle.
      -
    * - CTRL written while traffic runs
-     - Requests accepted and reports loaded after the access has ended see the new value.
-       Those during the access may see either.
+     - A request takes LOOKUP_EN when it passes its generation check, not when it is
+       accepted, so a request held in the pipeline across the write sees the new value, in
+       either direction. Requests that pass the check and reports that load after the access
+       has ended see the new value. Those during the access may see either.
      -
    * - A counter write and an event in one cycle
      - The write wins and the counter ends at 0.
@@ -583,9 +611,10 @@ after its transfer in which either fill ready is high. The last column names the
        use.
      - M3
    * - An APB access and a clk reset
-     - It ends with ``apb_pslverr`` if the clk domain is in reset when it starts or when its
-       request reaches the clk side, and otherwise completes. A write that completes takes
-       effect.
+     - It ends with ``apb_pslverr`` if the clk domain is in reset when it starts or before the
+       clk side has answered its request (see APB), and otherwise completes. Once answered,
+       its read data and error stay as they are, also through a reset that follows before
+       the access ends. A write that completes takes effect.
      -
    * - Resets at the ready outputs
      - The ready outputs fall just after the second clk edge of the reset, never between

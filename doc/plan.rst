@@ -233,8 +233,8 @@ every cycle, and any depth within the required 4 to 7 does, so throughput does n
 the depth and the depth is set from the cell count (see Sizing).
 
 Slots cost throughput only while firmware or the scrub is busy. An INSTALL takes two cycles, a
-CLEAR, fence or forced line write one, and a running scrub takes at least one cycle in every 8,
-which is 12.5% while decode streams.
+CLEAR, fence or forced line write one, and a running scrub at most one cycle in every 8, which
+is 12.5% while decode streams.
 
 
 The store loop
@@ -284,7 +284,9 @@ that.
      - generation select reads the new generation, miss
 
 Each bank serves one access a cycle. Of two stores waiting for one bank, the older goes first,
-and stores of equal age alternate between the ports. An ARM or RETIRE takes one cycle of its
+and between stores of equal age the bank's turn decides. Each bank keeps its own turn, which
+goes to the port that lost after every cycle in which stores of both ports want that bank and
+one of them goes, whether age or the turn decided it. An ARM or RETIRE takes one cycle of its
 bank, and only when no waiting store would then wait more than two cycles. So a store waits at
 most two cycles in its port register, and a port's ready, which is low only while its register
 holds a store that does not leave in that cycle, is low at most two cycles in a row.
@@ -298,6 +300,12 @@ n+4 and n+5 for lookups and for sequential fetches.
 
 The armed flag is tested and cleared in the compare cycle, so a page bumps at most once for
 each arming. The pending report flag is set on the same edge as the bump.
+
+A core reset disarms every page and sets every generation to 0, while decode may go on with
+sequential fetches of a translation from before it. Such a fetch could match its page's
+generation again, and no store can bump a page that is not armed. The reset therefore sets the
+scrub-done flag (see Scrub and bump count), and every sequential fetch misses until the first
+lookup after the reset passes cycle 3.
 
 An ARM or RETIRE passes the same bank stages. The protection unit registers it, it takes its
 bank's cycle two cycles later, and it compares in the next cycle. An ARM writes the tag and line
@@ -324,8 +332,12 @@ copied into the first when that scrub completes.
 * A scrub starts when the count reaches 3 and no scrub runs, or on the APB command, and waits
   for an INSTALL or CLEAR in progress to finish.
 * A scrub reads every set and clears each valid entry whose generation differs from its
-  page's current one. It takes a slot at least once every 8 cycles, so it completes within
-  256 sets of at most two slots each, about 4,100 cycles at worst.
+  page's current one. Its wait count starts at 0 in the cycle after each slot that it is
+  granted, and at 5 the step is urgent. The lookup then registers a steal, holds
+  ``fetch_ready`` low in the next cycle and gives the scrub the slot in the cycle after, 8
+  cycles after its last one. A fence waiting for a slot goes first, which can stretch the gap
+  to 11. With 256 sets of at most two slots each, a scrub completes within about 4,100 cycles,
+  or about 5,650 if fences take every slot that it wants.
 * INSTALL and CLEAR wait while a scrub runs, so that a write-back never erases a newer entry.
 * The fill unit starts no ARM or RETIRE while the count plus the bumps registered and not yet
   applied is 6 or more. The tag array adds the protection unit's registered bump outputs to
@@ -342,10 +354,10 @@ because a store hit disarms its page and nothing arms it again. An ARM replaces 
 that no store hit has cleared, so the two never both bump one arming. An index therefore takes
 at most 7 bumps before the next scrub completes, and a scrub that starts after an entry went
 stale clears it before its page's generation comes round again. The same bound covers sequential
-fetches through the scrub-done flag. The flag is set when a scrub completes and cleared when the
-next lookup passes cycle 3, and sequential fetches miss while it is set. Decode continues only
-its latest lookup's translation, so a sequential fetch with a generation 8 bumps old always
-meets the flag.
+fetches through the scrub-done flag. The flag is set when a scrub completes or the core is reset
+and cleared when the next lookup passes cycle 3, and sequential fetches miss while it is set.
+Decode continues only its latest lookup's translation, so a sequential fetch with a generation 8
+bumps old always meets the flag.
 
 The fill unit starts an ARM or RETIRE at least two cycles after the bump of the one before has
 been applied, so a bump that is registered when the hold is tested can only come from a store
@@ -391,7 +403,7 @@ core reset state, for ``apb_pslverr``  clk to pclk    ``tc_sync``
 held address, direction, write data    pclk to clk    none, stable while the request is
                                                       high
 held read data and error               clk to pclk    none, stable while the acknowledge
-                                                      is high
+                                                      is high, a clk reset included
 ``rst_n``, ``presetn``                 pin to domain  ``tc_reset_sync``
 =====================================  =============  ==================================
 
@@ -405,9 +417,9 @@ clock edge and never at an arbitrary time into a running L2. ``test_mode`` selec
 reset for scan. All other flops take a synchronous reset or none, so every one of them can be
 an SDFH scan flop, since ASAP7 has no scan flop with an asynchronous reset. Every clock gate is
 forced open while its domain is in reset, so that gated flops take the synchronous reset too. A
-reset of the clk domain alone clears the whole core side and starts the tag clear. A reset of
-the pclk domain alone clears only the APB side, and the modes and counters keep their values.
-The handshake comes back in step after either.
+reset of the clk domain alone clears the whole core side, sets the scrub-done flag and starts
+the tag clear. A reset of the pclk domain alone clears only the APB side, and the modes and
+counters keep their values. The handshake comes back in step after either.
 
 Clock gates are ICG cells behind ``tc_clock_gate``, with SE on ``scan_en``. They gate the fetch
 queue entries, the counters, the generation table in groups and the pipeline registers. Flops,

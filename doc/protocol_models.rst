@@ -18,6 +18,14 @@ so a state does not repeat eight times over. Every translation also carries a gh
 a bump clears. It differs from "age 0" only after the generation has come round, and that is
 how the models see a wrap.
 
+Both models start from the state after a core reset and its tag clear, with no entry valid,
+nothing armed and decode holding no translation, but with the scrub-done flag clear, which the
+block's reset sets (*grimma_tc ports and registers*, Resets). That changes nothing in the
+models, because decode sends no sequential fetch before a lookup has passed its generation
+check, and that check clears the flag. Neither model applies a reset after the start, so they
+do not cover a core reset while traffic runs, nor the flag's value for a decode that goes on
+across such a reset.
+
 
 Firmware as modelled
 --------------------
