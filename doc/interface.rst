@@ -295,9 +295,8 @@ accepted while a scrub runs waits for it and does not hold off the next scrub, s
 hits keep the count at 3 or more it can wait through several scrubs in a row. A scrub reads every
 set and clears each valid entry whose generation differs from its page's current one, which
 changes no beat, since those entries miss anyway. It takes a slot at least once every 8 cycles,
-counted from its last one, except that a fence waiting for a slot goes first and can stretch
-that to 11. It therefore completes within about 4,100 cycles even while decode streams, and
-within about 5,650 if fences take the slots that it wants.
+counted from its last one, also while fences wait for slots, so it completes within about 4,100
+cycles even while decode streams.
 
 When a scrub completes, the bumps counted since its start become the new count, and the
 scrub-done flag is set. A core reset sets the flag too (see Resets). The flag is cleared when

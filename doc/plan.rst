@@ -335,9 +335,9 @@ copied into the first when that scrub completes.
   page's current one. Its wait count starts at 0 in the cycle after each slot that it is
   granted, and at 5 the step is urgent. The lookup then registers a steal, holds
   ``fetch_ready`` low in the next cycle and gives the scrub the slot in the cycle after, 8
-  cycles after its last one. A fence waiting for a slot goes first, which can stretch the gap
-  to 11. With 256 sets of at most two slots each, a scrub completes within about 4,100 cycles,
-  or about 5,650 if fences take every slot that it wants.
+  cycles after its last one. An urgent step goes before a fence or other operation that waits
+  for the same slot, which takes the next one. With 256 sets of at most two slots each, a scrub
+  completes within about 4,100 cycles.
 * INSTALL and CLEAR wait while a scrub runs, so that a write-back never erases a newer entry.
 * The fill unit starts no ARM or RETIRE while the count plus the bumps registered and not yet
   applied is 6 or more. The tag array adds the protection unit's registered bump outputs to
