@@ -80,7 +80,8 @@ A row stays *open* until a run that covers it has passed, and its status names t
        with the same tag bits and retires it, and page 2k+1 is never checked.
      - serious
      - Either port takes any store and sends it to the bank of its line bit 6. Older stores
-       go first and equal ones alternate, and the store loop still closes.
+       go first and each bank's turn decides between equal ones, and the store loop still
+       closes.
      - ``test=contention``
      - closed: the run passes in the sign-off bench check (CI of commit 97c18b3)
    * - S7
