@@ -322,6 +322,7 @@ module grimma_tc_tb;
   longint last_lookup_c3_lo = -1000;
   longint last_lookup_c3_hi = -1000;
   bit flag_seen_set = 0;
+  longint flag_lookup_first = NEVER;
 
   longint count_low[8];
   longint count_high[8];
@@ -348,6 +349,10 @@ module grimma_tc_tb;
   longint latency_max = 0;
   longint beats_total = 0;
   longint hits_total = 0;
+  logic last_beat_hit = 0;
+  logic [12:0] last_beat_addr;
+  logic [8:0] last_beat_page;
+  logic [2:0] last_beat_gen;
   longint watch_address = -1;
   logic [39:0] watch_pc;
   bit watch_pc_valid = 0;
@@ -447,6 +452,8 @@ module grimma_tc_tb;
   bit apb_completed = 0;
   int apb_result_waits = 0;
   longint apb_reset_release_pcycle = -1000;
+  bit answer_reset_done = 0;
+  realtime answer_fall = 0;
 
   // clocks: inputs change 0.2 ns after a rising edge and are sampled 0.1 ns before one
 
@@ -483,6 +490,9 @@ module grimma_tc_tb;
   int loop_s5_seen = 0;
 
   bit traffic_on = 0;
+  bit slot_watch = 0;
+  longint slot_cycles[$];
+  int decode_idle_cycles = 0;
 
   // constrained random traffic
 
@@ -695,7 +705,9 @@ module grimma_tc_tb;
       scrub_windows.delete();
       last_lookup_c3_lo = -1000;
       last_lookup_c3_hi = -1000;
-      flag_seen_set = 0;
+      // the reset sets the scrub-done flag, so sequential fetches miss until the first lookup
+      flag_seen_set = 1;
+      flag_lookup_first = NEVER;
       for (int k = 0; k < 8; k++) begin
         count_low[k] = 0;
         count_high[k] = 0;
@@ -868,6 +880,15 @@ module grimma_tc_tb;
       return state;
     endfunction
 
+    // Scrub-done flag as a STATUS read over cycles [lo, hi] may see it: 0 clear, 1 set, 2 either
+    function int flag_read_state(longint lo, longint hi);
+      if (scrub_running) return 2;
+      if (flag_seen_set) return (flag_lookup_first == NEVER || flag_lookup_first + 3 > hi) ? 1 : 2;
+      if (last_lookup_c3_hi >= lo) return 2;
+      foreach (scrub_windows[i]) if (scrub_windows[i].hi >= last_lookup_c3_lo) return 2;
+      return 0;
+    endfunction
+
     function string beat_text(logic hit, logic [12:0] address, logic [8:0] page, logic [2:0] generation);
       return $sformatf("hit %0d addr %0d page %0d gen %0d", hit, address, page, generation);
     endfunction
@@ -970,8 +991,18 @@ module grimma_tc_tb;
                             needs_limit ? limit_cycle : NEVER)) hit_ok = 1;
           end
         end
-        if (hit) flag_seen_set = 0;
-        else if (!gen_can_miss && !enable_zero && flag != 0) flag_seen_set = 1;
+        if (hit) begin
+          flag_seen_set = 0;
+        end else if (!gen_can_miss && !enable_zero && flag != 0) begin
+          flag_seen_set = 1;
+          flag_lookup_first = NEVER;
+          foreach (flights[i]) begin
+            if (!flights[i].request.seq) begin
+              flag_lookup_first = flights[i].accept;
+              break;
+            end
+          end
+        end
       end
 
       if (trace) $display("CHECK %0d request of %0d %s pc %h: got %s, hit_ok %0d miss_ok %0d expected %s", cycle, flight.accept,
@@ -1029,6 +1060,10 @@ module grimma_tc_tb;
       end
       beats_total++;
       if (hit) hits_total++;
+      last_beat_hit = hit;
+      last_beat_addr = address;
+      last_beat_page = page;
+      last_beat_gen = generation;
       if (beat_log_on) begin
         logged_beat_t entry;
         entry.accept = flight.accept;
@@ -1729,6 +1764,7 @@ module grimma_tc_tb;
         request_number++;
         if (fetch_current.seq) add_count(COUNT_SEQUENTIAL, 1, 1);
         else add_count(COUNT_LOOKUPS, 1, 1);
+        if (!fetch_current.seq && flag_seen_set && flag_lookup_first == NEVER) flag_lookup_first = c;
         if (fetch_current.lookup_window) begin
           lookup_window_count++;
           if (lookup_window_first < 0) lookup_window_first = c;
@@ -1926,7 +1962,14 @@ module grimma_tc_tb;
       logic [31:0] ignored;
       bit ok;
       logic [1:0] old_value;
+      bit scrub_started;
       old_value = ctrl_value;
+      // the scrub may start, and take slots, before the access ends
+      scrub_started = 0;
+      if (address == REG_CMD && data[0] && !scrub_running) begin
+        scrub_command();
+        scrub_started = 1;
+      end
       if (address == REG_CTRL) begin
         ctrl_change_t change;
         change.old_value = ctrl_value;
@@ -1944,7 +1987,10 @@ module grimma_tc_tb;
           ctrl_value = old_value;
         end
       end
-      if (ok && address == REG_CMD && data[0]) scrub_command();
+      if (scrub_started && !ok && scrub_running) begin
+        scrub_running = 0;
+        void'(scrub_windows.pop_back());
+      end
       if (ok && address == REG_PAGE_SEL) begin
         page_select = int'(data[8:0]);
       end
@@ -1964,6 +2010,21 @@ module grimma_tc_tb;
       apb_read(address, data, ok);
       if (ok && ((data ^ expected) & mask) != 0)
         fail($sformatf("APB read of %s (%h): %h, expected %h (mask %h)", what, address, data, expected, mask));
+    endtask
+
+    // STATUS with the scrub-done flag that the model gives for the read
+    task expect_status(logic [4:0] fields, string what);
+      logic [31:0] status;
+      bit ok;
+      longint start;
+      int flag;
+      start = cycle;
+      apb_read(REG_STATUS, status, ok);
+      if (!ok) return;
+      flag = flag_read_state(start, cycle);
+      if (status[4:0] != fields || status[31:6] != 0 || (flag != 2 && status[5] != flag[0]))
+        fail($sformatf("STATUS %h %s, expected %s", status, what,
+                       flag == 2 ? $sformatf("%h or %h", {1'b0, fields}, {1'b1, fields}) : $sformatf("%h", {flag[0], fields})));
     endtask
 
     // waits
@@ -3441,11 +3502,54 @@ module grimma_tc_tb;
       if (check_value && ok && value != expected) fail($sformatf("APB read of %h during core reset: %h, expected %h", address, value, expected));
     endtask
 
+    // Decode continues a translation from before a core reset, 8 cycles after a store to its page.
+    // The reset disarmed the page and set its generation to 0, and later bumps can bring it back to
+    // the translation's, so only a miss keeps the store loop.
+    task seq_across_reset(int reset_cycles, int bumps, int pointer);
+      translation_t t;
+      logic [12:0] address;
+      int index;
+      t = new_translation(random_page(bumps % 2), pointer);
+      index = index_of(t.page_number);
+      for (int k = 0; k < bumps; k++) retire_synced(index);
+      write_code(pointer, 4);
+      arm(t.page_number, 64'hffff_ffff_ffff_ffff);
+      fill_sync();
+      install(t);
+      fill_sync();
+      fetch_queue.push_back(lookup_of(t));
+      wait_fetch_drain();
+      if (!last_beat_hit || last_beat_page != 9'(index) || last_beat_gen != 3'(bumps))
+        fail($sformatf("sequential fetch across a reset: the lookup before it gave %s, expected a hit on page %0d gen %0d",
+                       beat_text(last_beat_hit, last_beat_addr, last_beat_page, last_beat_gen), index, bumps));
+      address = last_beat_addr + 13'd8;
+
+      core_reset(reset_cycles);
+      wait_clear_done();
+      for (int k = 0; k < bumps; k++) retire_synced(index);
+      if (bumps % 2 == 0) store_queue0.push_back(store_line(t.page_number, random_below(64)));
+      else store_queue1.push_back(store_line(t.page_number, random_below(64)));
+      wait_cycles(8);
+      fetch_queue.push_back(seq_request(address, 9'(index), 3'(bumps)));
+      wait_fetch_drain();
+      if (last_beat_hit)
+        fail($sformatf("sequential fetch at slot %0d of page %0d gen %0d, continuing a lookup from before a %0d-cycle core reset%s, hit",
+                       address, index, bumps, reset_cycles, bumps > 0 ? $sformatf(" and %0d bumps after it", bumps) : ""));
+
+      // decode starts again with a lookup, and the tag clear has emptied the entry
+      fetch_queue.push_back(lookup_of(t));
+      wait_fetch_drain();
+    endtask
+
     task test_core_reset();
       translation_t t;
       translation_t held;
       logic [255:0] held_code;
       start_up();
+
+      // sequential fetches that continue a translation across a reset
+      seq_across_reset(7, 2, 940);
+      seq_across_reset(4, 0, 948);
       for (int i = 0; i < 4; i++) begin
         t = new_translation(random_page(i % 2), 900 + 4 * i);
         translations.push_back(t);
@@ -3490,7 +3594,7 @@ module grimma_tc_tb;
           apb_read(REG_STATUS, status, ok);
           wait_cycles(40);
           apb_read(REG_STATUS, status, ok);
-          if (ok && !status[0]) fail("STATUS.CLEAR_BUSY clear during the tag clear");
+          if (ok && status != 32'h21) fail($sformatf("STATUS %h during the tag clear, expected 21", status));
         end
       join_none
       wait_clear_done();
@@ -3537,6 +3641,8 @@ module grimma_tc_tb;
       wait_fetch_drain();
       finish_checks();
       test_mode_reset();
+      pulse_after_requests(0, 1008);
+      pulse_after_requests(1, 1012);
     endtask
 
     // A one-cycle rst_n pulse in test mode, which takes the raw reset past its synchronizer,
@@ -3591,7 +3697,7 @@ module grimma_tc_tb;
           bit ok;
           apb_expect(REG_CTRL, 32'h3, 32'hffff_ffff, "CTRL after the test-mode reset");
           apb_read(REG_STATUS, status, ok);
-          if (ok && status[5:0] != 6'h01) fail($sformatf("STATUS %h in the tag clear after the test-mode reset, expected 01", status));
+          if (ok && status[5:0] != 6'h21) fail($sformatf("STATUS %h in the tag clear after the test-mode reset, expected 21", status));
         end
       join_none
 
@@ -3607,7 +3713,7 @@ module grimma_tc_tb;
 
       // modes, counters and page state at their reset values
       apb_expect(REG_PAGE_SEL, 32'h0, 32'hffff_ffff, "PAGE_SEL after the test-mode reset");
-      apb_expect(REG_STATUS, 32'h0, 32'h3f, "STATUS after the tag clear of the test-mode reset");
+      expect_status(5'h00, "after the tag clear of the test-mode reset");
       check_counters();
       foreach (translations[i]) check_page_status(index_of(translations[i].page_number));
 
@@ -3620,6 +3726,65 @@ module grimma_tc_tb;
       push_decode_stream(100, 10);
       wait_fetch_drain();
       finish_checks();
+    endtask
+
+    // A one-cycle rst_n pulse in test mode with decode taking a request at every edge before it:
+    // hitting lookups with store hits at the last six edges, or sequential fetches that miss after a
+    // store hit on their page. Decode then drops its request, so every counter reads 0 after the clear.
+    task pulse_after_requests(bit sequential, int pointer);
+      translation_t t;
+      translation_t list[$];
+      logic [27:0] hit_pages[6];
+      int lead;
+      string requests;
+      requests = "lookups";
+      if (sequential) requests = "sequential fetches";
+      t = new_translation(random_page(sequential), pointer);
+      list.push_back(t);
+      setup_translations(list);
+      if (!sequential) begin
+        for (int i = 0; i < 6; i++) begin
+          hit_pages[i] = random_page(i % 2);
+          arm(hit_pages[i], 64'hffff_ffff_ffff_ffff);
+        end
+        fill_sync();
+      end
+      bundle_ready_queue.delete();
+      bundle_ready_percent = 100;
+      fetch_gap_percent = 0;
+      test_mode_on = 1;
+      wait_cycles(4);
+
+      if (sequential) fetch_queue.push_back(lookup_of(t));
+      for (int k = 0; k < 50; k++) fetch_queue.push_back(sequential ? seq_of(t, k % 8) : lookup_of(t));
+      wait_cycles(20);
+      lead = sequential ? 10 : 6;
+      for (int i = 0; i < lead; i++) begin
+        if (!sequential) store_queue0.push_back(store_line(hit_pages[i], 5));
+        else if (i == 0) store_queue0.push_back(armed_line(t));
+        @(core_tick);
+      end
+      if (!(fetch_valid && fetch_ready) || fetch_queue.size() == 0)
+        fail("bench: decode did not take a request at the edge before the test-mode reset");
+
+      // rst_n low at exactly one edge, and decode drops its request
+      core_reset_hold = 1;
+      wait_cycles(1);
+      core_reset_hold = 0;
+      fetch_presenting = 0;
+      fetch_queue.delete();
+      wait_clear_done();
+      for (int k = 0; k < 8; k++) begin
+        logic [31:0] value;
+        bit ok;
+        apb_read(REG_COUNT + 12'(4 * k), value, ok);
+        if (!ok) fail($sformatf("COUNT_%0d read after the tag clear of a test-mode reset ended with pslverr", k));
+        else if (value != 0)
+          fail($sformatf("COUNT_%0d reads %0d after a one-cycle test-mode reset that followed %s up to its edge, expected 0",
+                         k, value, requests));
+      end
+      test_mode_on = 0;
+      wait_cycles(4);
     endtask
 
     // Decode and store traffic that keeps running until traffic_on falls
@@ -3697,10 +3862,56 @@ module grimma_tc_tb;
       finish_checks();
     endtask
 
+    // A read of CTRL (at 1) or a write of PAGE_SEL with rst_n low for 8 clk cycles, falling at the
+    // first clk edge at least from_ns after the setup edge p0. An access with W wait states ends at
+    // p0+W+1 and loads its answer at p0+W, two synchronizer edges after the acknowledge, so the clk
+    // side has answered before p0+W-2. A fall from then until 4 ns before p0+W leaves the answer as
+    // it was. When that clk edge is not earlier than until_ns, no reset is applied and done is 0.
+    // W depends on the access before, which is always a write of CTRL here.
+    task answer_before_core_reset(bit write, real from_ns, real until_ns, output bit done, output int waits);
+      logic [31:0] value;
+      bit ok;
+      string access;
+      access = "read of CTRL";
+      if (write) access = "write of PAGE_SEL";
+      for (int tries = 0; tries < 4; tries++) begin
+        apb_write(REG_CTRL, 32'h1);
+        if (ctrl_value == 2'b01) break;
+      end
+      answer_reset_done = 0;
+      answer_fall = 0;
+      fork
+        begin
+          realtime setup_edge;
+          wait (apb_phase == 1);
+          setup_edge = apb_start_time + 9.0;
+          while ($realtime + 0.3 < setup_edge + from_ns && $realtime + 0.3 < setup_edge + until_ns) @(core_tick);
+          if ($realtime + 0.3 < setup_edge + until_ns) begin
+            core_reset_hold = 1;
+            answer_fall = $realtime + 0.3 - setup_edge;
+            wait_cycles(8);
+            core_reset_hold = 0;
+          end
+          answer_reset_done = 1;
+        end
+      join_none
+      apb_checked(write, write ? REG_PAGE_SEL : REG_CTRL, 32'h0a5, value, ok);
+      waits = apb_result_waits;
+      wait (answer_reset_done);
+      done = answer_fall != 0;
+      if (!done) return;
+      if (!ok || value != (write ? 32'h0 : 32'h1))
+        fail($sformatf("APB %s answered before a core reset that fell %0.2f ns after the setup edge: pslverr %0d, data %h, expected pslverr 0 and %h",
+                       access, answer_fall, !ok, value, write ? 32'h0 : 32'h1));
+      $display("APB %s with rst_n falling %0.2f ns after the setup edge: pslverr %0d, data %h", access, answer_fall, !ok, value);
+      wait_pclk(4);
+    endtask
+
     task test_apb();
       translation_t t;
       logic [31:0] value;
       bit ok;
+      int waits;
       start_up();
 
       // identity, modes, selection and unmapped addresses
@@ -3708,7 +3919,7 @@ module grimma_tc_tb;
       apb_write(REG_ID, 32'h1234_5678);
       apb_expect(REG_ID, ID_VALUE, 32'hffff_ffff, "ID after a write");
       apb_expect(REG_CTRL, 32'h3, 32'hffff_ffff, "CTRL at reset");
-      apb_expect(REG_STATUS, 32'h0, 32'hffff_ffff, "STATUS at reset");
+      apb_expect(REG_STATUS, 32'h20, 32'hffff_ffff, "STATUS after the power-up tag clear, before any lookup");
       apb_expect(REG_CMD, 32'h0, 32'hffff_ffff, "CMD");
       for (int v = 0; v < 4; v++) begin
         apb_write(REG_CTRL, 32'hffff_fff0 | v);
@@ -3847,6 +4058,24 @@ module grimma_tc_tb;
       wait_clear_done();
       apb_expect(REG_CTRL, 32'h3, 32'hffff_ffff, "CTRL after core reset");
       for (int k = 0; k < 8; k++) apb_expect(REG_COUNT + 12'(4 * k), 32'h0, 32'hffff_ffff, "counter after core reset");
+
+      // a core reset just after the clk side has answered, at each clk edge of the window
+      wait_pclk(4);
+      begin
+        bit done;
+        int access_waits;
+        answer_before_core_reset(0, 1000.0, 0.0, done, waits);
+        for (int step = 0; step < 40; step++) begin
+          for (int write = 0; write < 2; write++) begin
+            answer_before_core_reset(write[0], 10.0 * (waits - 2) + 1.25 * step, 10.0 * waits - 4.0, done, access_waits);
+            if (done && access_waits != waits)
+              fail($sformatf("bench: an access answered before a core reset took %0d wait states, the window assumed %0d", access_waits, waits));
+          end
+          if (!done) break;
+        end
+      end
+      wait_clear_done();
+      apb_expect(REG_CTRL, {30'b0, ctrl_value}, 32'hffff_ffff, "CTRL after the resets");
       finish_checks();
     endtask
 
@@ -4212,6 +4441,123 @@ module grimma_tc_tb;
       scrub_to_zero();
     endtask
 
+    // A lookup in every cycle, of misses and of a translation that may hit
+    task lookup_stream(translation_t t);
+      while (traffic_on) begin
+        while (fetch_queue.size() < 16) begin
+          if (chance(50)) fetch_queue.push_back(lookup_of(t));
+          else fetch_queue.push_back(lookup_request({random32(), 8'(random32())}, 8'(random32())));
+        end
+        @(core_tick);
+      end
+    endtask
+
+    // Cycles in which decode presents a request and fetch_ready is low: the slots that the block takes
+    task watch_slots();
+      while (slot_watch) begin
+        @(core_tick);
+        if (!fetch_valid) decode_idle_cycles++;
+        else if (!fetch_ready) slot_cycles.push_back(cycle);
+      end
+    endtask
+
+    // A scrub on command while decode presents a lookup in every cycle. It takes a slot at least
+    // once every 8 cycles, one for each set and a second for a set with a stale entry, so it is busy
+    // for at most 8 cycles a slot and 4 for the last result (4,100 with a stale entry in every set).
+    task scrub_under_stream(translation_t t, bit stale);
+      logic [31:0] status;
+      bit ok;
+      int sets_slots;
+      int bound;
+      longint command_start;
+      longint command_end;
+      longint last_busy_start;
+      longint idle_end;
+      longint read_start;
+      longint widest;
+      longint widest_at;
+      string entries;
+      entries = "no stale entry";
+      if (stale) entries = "a stale entry in every set";
+      if (scrub_running) wait_scrub_idle();
+      if (stale) begin
+        logic [27:0] page_number;
+        logic [39:0] pc;
+        int index;
+        page_number = random_page(0);
+        index = index_of(page_number);
+        pc = guest_pc(page_number, 12'h5c0);
+        write_code(1260, 4);
+        arm(page_number, 64'hffff_ffff_ffff_ffff);
+        fill_sync();
+        for (int set = 0; set < 256; set++) begin
+          logic [7:0] ctx;
+          int way;
+          ctx = 8'(set) ^ tag_set(pc, 8'h00);
+          way = 0;
+          while (way < 3 && way_used[set][way]) way++;
+          way_used[set][way] = 1;
+          push_op(OP_INSTALL, install_data(pc, ctx, 11'd1260, 9'(index), current_gen(index), 2'(way)));
+        end
+        fill_sync();
+        retire_synced(index);
+      end
+      sets_slots = stale ? 512 : 256;
+      bound = 8 * sets_slots + 4;
+
+      traffic_on = 1;
+      fork
+        lookup_stream(t);
+      join_none
+      wait_cycles(20);
+      slot_cycles.delete();
+      decode_idle_cycles = 0;
+      slot_watch = 1;
+      fork
+        watch_slots();
+      join_none
+      command_start = cycle;
+      apb_write(REG_CMD, 32'h1);
+      command_end = cycle;
+      last_busy_start = command_end;
+      idle_end = -1;
+      for (int tries = 0; tries < 200 && idle_end < 0; tries++) begin
+        read_start = cycle;
+        apb_read(REG_STATUS, status, ok);
+        if (!ok) continue;
+        if (status[1]) last_busy_start = read_start;
+        else idle_end = cycle;
+      end
+      slot_watch = 0;
+      traffic_on = 0;
+      wait_cycles(2);
+      wait_fetch_drain();
+      wait_scrub_idle();
+
+      widest = 0;
+      widest_at = -1;
+      foreach (slot_cycles[i]) begin
+        longint gap;
+        gap = (i == 0) ? slot_cycles[0] - command_end : slot_cycles[i] - slot_cycles[i - 1];
+        if (gap > widest) begin
+          widest = gap;
+          widest_at = slot_cycles[i];
+        end
+      end
+      $display("scrub under a lookup stream, %s: %0d slots, at most %0d cycles apart; busy for %0d to %0d cycles",
+               entries, slot_cycles.size(), widest, last_busy_start - command_end, idle_end - command_start);
+      if (decode_idle_cycles != 0) fail($sformatf("bench: decode presented no request in %0d cycles of the scrub", decode_idle_cycles));
+      if (idle_end < 0) fail("scrub under a lookup stream did not complete");
+      if (slot_cycles.size() < sets_slots)
+        fail($sformatf("scrub under a lookup stream took %0d slots, expected at least %0d", slot_cycles.size(), sets_slots));
+      if (widest > 8)
+        fail($sformatf("scrub under a lookup stream (%s): no slot for %0d cycles before cycle %0d, expected one at least every 8",
+                       entries, widest, widest_at));
+      if (last_busy_start - command_end > bound)
+        fail($sformatf("scrub under a lookup stream (%s): STATUS.SCRUB_BUSY still set %0d cycles after the CMD write, expected at most %0d",
+                       entries, last_busy_start - command_end, bound));
+    endtask
+
     function logic [33:0] armed_line_of(logic [27:0] page_number);
       return store_line(page_number, 11);
     endfunction
@@ -4242,6 +4588,8 @@ module grimma_tc_tb;
       held_lookup_wrap();
       registered_bump_hold(y, 1);
       registered_bump_hold(y, 5);
+      scrub_under_stream(y, 0);
+      scrub_under_stream(y, 1);
       finish_checks();
     endtask
 
