@@ -4558,6 +4558,186 @@ module grimma_tc_tb;
                        entries, last_busy_start - command_end, bound));
     endtask
 
+    // A scrub of a stale entry in every set while decode streams sequential fetches of a current
+    // translation, and every line follows a store hit on another page, so that a fence waits for a
+    // slot before each line. The third bump, from the first store hit, starts the scrub. The
+    // scrub-done flag then makes the first sequential fetch that misses one accepted no earlier
+    // than two cycles before the completion, and the stream sends no lookup that could clear it.
+    task scrub_under_fences(translation_t t);
+      logic [27:0] stale_page;
+      logic [27:0] pages[$];
+      logic [39:0] pc;
+      logic [31:0] status;
+      int stale_index;
+      int next_page;
+      int next_line;
+      int port;
+      int log_seen;
+      int lines;
+      int stores;
+      int stolen;
+      longint bound;
+      longint start;
+      longint store_accept;
+      longint line_due;
+      longint first_miss;
+      longint last_hit;
+      longint completion;
+      longint last_stolen;
+      longint widest;
+      if (scrub_running) wait_scrub_idle();
+      scrub_to_zero();
+
+      // stale entries and armed pages
+      stale_page = random_page(0);
+      stale_index = index_of(stale_page);
+      pc = guest_pc(stale_page, 12'h340);
+      write_code(1264, 4);
+      arm(stale_page, 64'hffff_ffff_ffff_ffff);
+      for (int index = 0; index < 448 && pages.size() < 400; index++) begin
+        bit is_armed;
+        logic [18:0] tag;
+        logic [63:0] mask;
+        bit ambiguous;
+        if (index_used[index]) continue;
+        prot_state(index, cycle, cycle, 0, 1, is_armed, tag, mask, ambiguous);
+        if (is_armed) continue;
+        index_used[index] = 1;
+        pages.push_back({19'(random32()), 9'(index)});
+        arm(pages[$], 64'hffff_ffff_ffff_ffff);
+      end
+      fill_sync();
+      for (int set = 0; set < 256; set++) begin
+        logic [7:0] ctx;
+        int way;
+        ctx = 8'(set) ^ tag_set(pc, 8'h00);
+        way = 0;
+        while (way < 3 && way_used[set][way]) way++;
+        way_used[set][way] = 1;
+        push_op(OP_INSTALL, install_data(pc, ctx, 11'd1264, 9'(stale_index), current_gen(stale_index), 2'(way)));
+      end
+      fill_sync();
+      retire_synced(stale_index);
+      retire_synced(stale_index);
+      read_status(status);
+      if (status[1] || status[4:2] != 2)
+        fail($sformatf("scrub under fences: STATUS %h before the first store, expected no scrub and count 2", status));
+
+      // a lookup clears the flag, then sequential fetches only
+      fetch_queue.push_back(lookup_of(t));
+      wait_fetch_drain();
+      if (!last_beat_hit) fail("scrub under fences: the lookup before the stream missed");
+      traffic_on = 1;
+      fork
+        loop_traffic(t, 0);
+      join_none
+      wait_cycles(30);
+      beat_log.delete();
+      beat_log_on = 1;
+      slot_cycles.delete();
+      decode_idle_cycles = 0;
+      slot_watch = 1;
+      fork
+        watch_slots();
+      join_none
+
+      // Store hits and lines until the first miss. Each line waits for the bump of the store
+      // before it and then 0 to 7 cycles at random, so that the fences fall at every offset from
+      // the scrub's slots.
+      scrub_count_known = 0;
+      store_queue0.push_back(store_line(pages[0], 17));
+      next_page = 1;
+      next_line = 0;
+      port = 1;
+      start = -1;
+      store_accept = -1;
+      line_due = NEVER;
+      first_miss = -1;
+      last_hit = -1;
+      log_seen = 0;
+      lines = 0;
+      stores = 1;
+      while (first_miss < 0 && (start < 0 || cycle < start + 8000)) begin
+        @(core_tick);
+        if ((store0_valid && store0_ready) || (store1_valid && store1_ready)) store_accept = cycle;
+        if (start < 0) start = store_accept;
+        if (start < 0) continue;
+        if (fill_line_valid && fill_line_ready) begin
+          lines++;
+          if (next_page < pages.size()) begin
+            if (port == 0) store_queue0.push_back(store_line(pages[next_page], 17));
+            else store_queue1.push_back(store_line(pages[next_page], 17));
+            port = 1 - port;
+            next_page++;
+            stores++;
+          end
+        end
+        if (line_due == NEVER && fill_queue.size() == 0 && !line_presenting && fill_line_ready &&
+            store_queue0.size() == 0 && store_queue1.size() == 0 && !store_presenting[0] && !store_presenting[1])
+          line_due = max2(cycle, store_accept + 5) + random_below(8);
+        if (cycle >= line_due) begin
+          // lines to bundle macros 4 to 7, which the stream does not read
+          push_line(706 + 4 * (next_line % 32) + (next_line / 32) % 2, random256());
+          next_line++;
+          line_due = NEVER;
+        end
+        for (; log_seen < beat_log.size() && first_miss < 0; log_seen++) begin
+          if (beat_log[log_seen].accept <= start) continue;
+          if (!beat_log[log_seen].hit) first_miss = beat_log[log_seen].accept;
+          else if (first_miss < 0) last_hit = beat_log[log_seen].accept;
+        end
+      end
+      slot_watch = 0;
+
+      // the bumps during the scrub start the next one at once
+      read_status(status);
+      if (first_miss >= 0 && (!status[1] || status[4:2] != 7))
+        fail($sformatf("scrub under fences: STATUS %h after the first completion, expected the next scrub and count 7", status));
+      fill_sync();
+      wait_cycles(40);
+      traffic_on = 0;
+      wait_cycles(2);
+      wait_fetch_drain();
+      beat_log_on = 0;
+
+      // figures
+      foreach (beat_log[i]) begin
+        if (first_miss >= 0 && beat_log[i].accept > first_miss && beat_log[i].hit)
+          fail($sformatf("scrub under fences: sequential fetch of cycle %0d hit after the miss of cycle %0d", beat_log[i].accept, first_miss));
+      end
+      // the completion lies in cycles last_hit + 3 to first_miss + 2
+      completion = last_hit + 3;
+      stolen = 0;
+      widest = 0;
+      last_stolen = -1;
+      foreach (slot_cycles[i]) begin
+        if (slot_cycles[i] <= start || slot_cycles[i] > first_miss + 2) continue;
+        stolen++;
+        if (last_stolen >= 0) widest = max2(widest, slot_cycles[i] - last_stolen);
+        if (slot_cycles[i] >= start + 6) last_stolen = slot_cycles[i];
+      end
+      // the third bump is applied by the end of cycle start + 5 and starts the scrub
+      bound = 6 + 4100;
+      $display("scrub under fences: %0d store hits, %0d lines; completion %0d cycles after the store (at most %0d); %0d stolen cycles, at most %0d apart",
+               stores, lines, completion - start, bound, stolen, widest);
+      if (decode_idle_cycles != 0) fail($sformatf("bench: decode presented no request in %0d cycles of the scrub", decode_idle_cycles));
+      if (first_miss < 0) begin
+        fail("scrub under fences: no sequential fetch missed in 8,000 cycles after the store that started the scrub");
+      end else begin
+        if (completion - start > bound)
+          fail($sformatf("scrub under fences: the scrub started by the store hit of cycle %0d completed in cycle %0d or later, %0d cycles after the store, expected at most %0d",
+                         start, completion, completion - start, bound));
+        if (stolen < 512) fail($sformatf("scrub under fences: %0d stolen cycles up to the first miss, a scrub of 512 slots needs 512", stolen));
+        if (widest > 8) fail($sformatf("scrub under fences: stolen cycles %0d apart while the scrub ran, expected at most 8", widest));
+      end
+
+      wait_scrub_idle();
+      scrub_to_zero();
+      check_page_status(index_of(t.page_number));
+      fetch_queue.push_back(lookup_of(t));
+      wait_fetch_drain();
+    endtask
+
     function logic [33:0] armed_line_of(logic [27:0] page_number);
       return store_line(page_number, 11);
     endfunction
@@ -4590,6 +4770,7 @@ module grimma_tc_tb;
       registered_bump_hold(y, 5);
       scrub_under_stream(y, 0);
       scrub_under_stream(y, 1);
+      scrub_under_fences(y);
       finish_checks();
     endtask
 
