@@ -16,6 +16,7 @@
 namespace eval eco_repair {
     variable buffer_index 0
     variable hold_index 0
+    variable created {}
 }
 
 proc eco_repair::drive_strength {text} {
@@ -154,16 +155,30 @@ proc eco_repair::pin_centre {pin} {
 # The new instance that insert_buffer made under a name (the resizer may
 # number it)
 proc eco_repair::new_inst {block placed name} {
+    variable created
     set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
+    if {$inst ne "NULL" && ![dict exists $created $name]} {
+        dict set created $name 1
         return $inst
     }
+    # insert_buffer appends a number to the name, so hold_eco_11 can read as
+    # hold_eco_1 with its number: instances made before are skipped
+    set found {}
     foreach candidate [$block getInsts] {
-        if {![dict exists $placed [$candidate getName]] && [string match ${name}* [$candidate getName]]} {
-            return $candidate
+        set candidate_name [$candidate getName]
+        set number [string range $candidate_name [string length $name] end]
+        if {![dict exists $placed $candidate_name] && ![dict exists $created $candidate_name]
+            && [string equal -length [string length $name] $name $candidate_name]
+            && [string is digit $number]} {
+            lappend found $candidate
         }
     }
-    error "ECO: the new instance $name was not found"
+    if {[llength $found] != 1} {
+        error "ECO: [llength $found] new instances match $name"
+    }
+    set inst [lindex $found 0]
+    dict set created [$inst getName] 1
+    return $inst
 }
 
 # Each net still over a limit gets a buffer for its loads at least as far
