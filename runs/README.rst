@@ -47,6 +47,8 @@ rel-1.1   40,987 cells    both, released       +33.0     0    +11.0   0         
           (ECO)           ECO, released        +6.4      0    +12.0   0         0    46,712   6,766 um2
 route-08  40,987 cells    routed, streamed     +32.2     0    +7.2    0         0    43,751   6,463 um2
 eco-05    40,987 cells    ECO, signed off      +9.3      0    +8.2    0         0    43,752   6,464 um2
+route-09  42,378 cells    routed, streamed     +36.8     0    +5.9    0         4    44,042   6,492 um2
+eco-06    42,378 cells    ECO, not signed off  +8.7      0    +7.0    0         4    44,044   6,493 um2
 ========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
 
 Records:
@@ -105,3 +107,10 @@ Records:
   held-wire routing: SIGNOFF PASS with 1,998 hold buffers (layout in route-08-layout.png).
 - eco-05-kit-update.rst: the kit-update ECO on route-08, one buffer and two nets routed with
   every other wire held, SIGNOFF PASS, and the before-and-after table against eco-04.
+- route-09-repairs.rst: the RTL repairs (core reset and the scrub-done flag, the APB answer
+  in a clk reset, the scrub's slot rate with and without fences, the counters after a one-cycle
+  reset) with their tests, laid out again from a fresh checkout; the eco stage's lookup of new
+  cells; SIGNOFF FAIL on 4 routing markers that the held-route checker did not see (layout in
+  route-09-layout.png).
+- eco-06-kit-update.rst: the kit-update ECO on route-09, SIGNOFF FAIL on the same markers and
+  on 6 pins of one net over the slew limit at FF under the updated kit.
