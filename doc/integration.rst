@@ -88,10 +88,10 @@ add.
 =================  ==========================  ==========================  =================
 design             VDD: worst drop             VSS: worst drop             left to the top
 =================  ==========================  ==========================  =================
-frozen, route-08   1.76% (12.4 mV), at a       1.62% (11.3 mV), at a       0.74% of the
+frozen, route-09   1.77% (12.4 mV), at a       1.62% (11.3 mV), at a       0.73% of the
                    protection bank macro       bundle store macro          supply on VDD
                    (151.4, 235.0 um)           (30.8, 48.4 um)
-ECO, eco-05        1.77% (12.4 mV)             1.62% (11.4 mV)             0.73% of the
+ECO, eco-06        1.77% (12.4 mV)             1.62% (11.4 mV)             0.73% of the
                                                                            supply on VDD
 release 1.1:       1.92% (13.5 mV)             1.76% (12.3 mV)             0.58% of the
 route-07                                                                   supply on VDD
@@ -100,16 +100,14 @@ eco-04                                                                     suppl
 =================  ==========================  ==========================  =================
 
 The figures are sign-off's ``ir`` check on each design's final database, at the workload's
-power (94.31 mW at TT in route-08, 86.62 mW of it in the macros, at the powers that the
-statement of work gives them; 94.39 mW in eco-05). Both sign-off configurations now name their
-extraction rules and LEFs, so route-08's and eco-05's figures stand on the same sheet
-resistance of M8 and M9, 0.336 and 0.356 ohm a square, on which the pads feed the grid; the
-frozen configuration of release 1.1 named neither and its check took 0.401 for both, which is
-why route-07's figure reads 0.15 points higher (the rebuilt route-07 reads 1.77% on VDD with
-the configuration of this work; runs/route-08-hold.rst). The top should budget the figure of the
-design that it integrates on the extraction rules' resistance, 1.77% for either route-08 or
-eco-05, since that is the resistance that the block's timing is extracted with; a top that keeps
-release 1.1's route-07 budgets 1.92%, as before.
+power (94.39 mW at TT in route-09, at the powers that the statement of work gives the macros;
+94.46 mW in eco-06). Both sign-off configurations name their extraction rules and LEFs,
+so route-09's and eco-06's figures stand on the same sheet resistance of M8 and M9, 0.336 and
+0.356 ohm a square, on which the pads feed the grid; the frozen configuration of release 1.1
+named neither and its check took 0.401 for both, which is why route-07's figure reads 0.15
+points higher. The top should budget the figure of the design that it integrates on the
+extraction rules' resistance, 1.77% for route-09 or eco-06, since that is the resistance that
+the block's timing is extracted with; a top that keeps release 1.1's route-07 budgets 1.92%.
 
 
 Clocks and resets
@@ -147,9 +145,10 @@ clocked one buffer level ahead of the registers around it.
 ================  =====  ==========================  ==========================
 design            clock  SS: mean (range)            FF: mean (range)
 ================  =====  ==========================  ==========================
-frozen, route-08  clk    394.0 ps (371.9 to 438.5)   245.7 ps (229.3 to 283.9)
-frozen, route-08  pclk   104.4 ps (101.1 to 107.1)   59.6 ps (56.8 to 61.8)
-ECO, eco-05       clk    395.8 ps (373.1 to 441.5)   246.8 ps (229.9 to 285.8)
+frozen, route-09  clk    403.0 ps (376.0 to 450.9)   251.7 ps (233.3 to 280.2)
+frozen, route-09  pclk   104.2 ps (102.1 to 106.5)   59.3 ps (57.4 to 61.3)
+ECO, eco-06       clk    405.0 ps (377.2 to 453.5)   252.8 ps (234.1 to 281.6)
+ECO, eco-06       pclk   104.5 ps (102.4 to 106.8)   59.4 ps (57.5 to 61.5)
 frozen, route-07  clk    393.8 ps (371.2 to 440.0)   245.5 ps (228.6 to 285.2)
 frozen, route-07  pclk   104.5 ps (101.1 to 107.0)   59.6 ps (56.8 to 61.7)
 ECO, eco-04       clk    395.6 ps (372.3 to 442.8)   246.6 ps (229.3 to 287.1)
@@ -157,7 +156,7 @@ ECO, eco-04       pclk   104.8 ps (101.3 to 107.3)   59.8 ps (56.9 to 61.8)
 ================  =====  ==========================  ==========================
 
 route-07 and eco-04 are release 1.1's. The clk tree misses the plan's 300 ps and 40 ps (the
-spread is 66.6 ps at SS and 54.6 ps at FF in route-08, 68.4 and 55.9 ps in eco-05, 68.8 ps and
+spread is 74.9 ps at SS and 46.9 ps at FF in route-09, 76.2 and 47.5 ps in eco-06, 68.8 ps and
 56.6 ps in route-07, 70.5 ps and 57.8 ps in eco-04, which keeps every clock wire of route-07 and
 differs only by the updated kit's capacitance); it
 is listed as open in the README. The port budgets count from the mean arrival, so a top that balances its
@@ -213,15 +212,18 @@ Scan data ports have 40% of the shift period outside the block.
 Hold margin for flat timing
 ---------------------------
 
-The block keeps at least 6 ps of hold slack at FF in both modes, since a flat run at a top read
-hold inside a block 4 to 6 ps worse than the block alone. Sign-off's worst hold slack:
+The block aims to keep at least 6 ps of hold slack at FF in both modes, since a flat run at a
+top read hold inside a block 4 to 6 ps worse than the block alone. route-09 keeps 5.9 ps, so a
+top that integrates it should time hold flat and allow for that 0.1 ps. Sign-off's worst hold
+slack:
 
 =================  ============  ============  ==================================================
 design             func, FF      shift, FF     worst path
 =================  ============  ============  ==================================================
-frozen, route-08   +7.2 ps       +7.2 ps       input port ``fetch_gen[1]`` to
-                                               ``u_lookup.request_gen[1]``
-ECO, eco-05        +8.2 ps       +8.2 ps       the same port path as route-08's
+frozen, route-09   +5.9 ps       +5.9 ps       ``u_fill.inst_data[22]`` to
+                                               ``u_lookup.op_fields_held[37]``
+ECO, eco-06        +7.0 ps       +7.0 ps       ``u_fill.inst_data[20]`` to
+                                               ``u_lookup.op_fields_held[35]``
 frozen, route-07   +11.0 ps      +11.0 ps      scan link ``u_protect`` bank 0 ``armed[136]`` to
                                                bank 1 ``stage_tag[3]/SI``
 ECO, eco-04        +12.0 ps      +12.0 ps      the same scan link as route-07's
@@ -236,9 +238,8 @@ timing with the netlist and SPEF has no such gap.
 Hand-off views
 --------------
 
-The hand-off views of route-08 and eco-05 have not been built yet (release 1.2's run); those
-below are release 1.1's. route-08's LEF abstract, as ``flow/abstract.py`` writes it, is the
-same file as route-07's byte for byte.
+The hand-off views of route-09 and eco-06 have not been built yet; those below are release
+1.1's, whose RTL does not have the repairs of route-09.
 
 ``make handoff`` writes the views of the frozen design (route-07) to ``build/grimma_tc/handoff/``
 and those of the kit-update ECO (eco-04) to ``build/grimma_tc_eco/handoff/``. Both sets were

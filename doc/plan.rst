@@ -748,13 +748,12 @@ resized, so it has fewer. The seven others in route-06 are ``AND4x1``, ``AO222x2
 The frozen layout
 ~~~~~~~~~~~~~~~~~
 
-Until release 1.2, the frozen layout is route-07's final database: the frozen RTL of commit 8629706 built by the
+Release 1.1's frozen layout is route-07's final database: the frozen RTL of commit 8629706 built by the
 flow of commit 9234db9 from a clean checkout, signed off (SIGNOFF PASS, runs/route-07-release).
 Commit 9319a0f changed only the fallback of the eco stage's routing step, which route-07 did
 not take; make rebuilt the eco stage and the final views at that commit, and the final
 database, GDS, netlist, DEF and SPEF came out byte for byte the same. The kit-update ECO starts
-from this database. From commit 9319a0f on, the RTL, constraints and flow scripts of the frozen
-design are kept as they are, so that ``make`` rebuilds the same database.
+from this database, and a checkout of commit 6ac1188 rebuilds it.
 
 Release 1.0 is this frozen design and its kit-update ECO: RTL 8629706 with the flow and the
 ECO scripts of commit d5e5de0. Its figures are route-07's and eco-03's, which a clean-checkout
@@ -770,13 +769,14 @@ rebuilt route-07 and eco-04 byte for byte (the GDS's and SPEF's time stamps apar
 ended SIGNOFF PASS, ``signoff run --release`` ended SIGNOFF PASS for both, and ``make
 handoff`` built and read back both sets of views (runs/release-1.1).
 
-route-08 (runs/route-08-hold) is the frozen layout that the repository now builds, meant for
-release 1.2: the same RTL, constraints, floorplan, pins, power grid and clock structure as
-route-07, with 15 ps of hold at global routing and the eco stage's delay cells where the
-extraction leaves less than 7 ps. It ends SIGNOFF PASS with 1,998 hold buffers against
-route-07's 4,957, hold +7.2 ps at FF, setup +32.2 ps at SS and the same LEF abstract. It was
-built in a working build folder from route-07's rebuilt clock-tree database; release 1.2's
-clean-checkout run has not been made, so release 1.1 stays the released design.
+route-09 (runs/route-09-repairs) is the frozen layout that the repository now builds: the
+repaired RTL of commit c6932db (a core reset sets the scrub-done flag, the APB answer stays
+held through a clk reset, the scrub's slot rate, and the counters' event registers reset), laid
+out by route-08's flow from a clean checkout, with the eco stage's lookup of new cells of
+commit 2aa4849. Its sign-off fails on four routing markers that the eco stage left (listed in ``signoff/pending``). route-08 (runs/route-08-hold), of the RTL before the
+repairs, replaced route-07's 4,957 hold buffers by 1,998 with 15 ps of hold at global routing
+and the eco stage's delay cells; route-09 keeps that method. Release 1.1 (route-07 and eco-04)
+has the RTL of 8629706, without the repairs.
 
 route-06 (flow of commit 0b3d515) was the ECO's first start (runs/eco-02); it was not signed
 off, on the slew of one scan-enable net.
