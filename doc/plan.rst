@@ -595,9 +595,12 @@ reference register is chosen on the extraction, as sign-off does. It repairs wit
 kit-update ECO's methods and code, and moves no standing cell:
 
 - slew and capacitance, with slew kept 5% under the Liberty limit (304 of 320 ps): the SL twin
-  of each violating net's driver, then the driver sized up where the larger footprint fits
-  into the filler to its right (registers are not sized, since their clock net would move),
-  then a buffer for the far loads in the filler sites nearest their centre;
+  of each violating net's driver, then the driver sized up where its own pin is over a limit
+  and the larger footprint fits into the filler to its right (registers are not sized, since
+  their clock net would move), then a buffer for the far loads in the filler sites nearest
+  their centre. Where only loads are over, the wire sets their slew: a larger drive lowers it
+  by a few percent, and its new footprint has the net routed again, which can take more than
+  that back, so such a net gets the buffer;
 - hold under 7 ps at FF: a delay cell (HB1 to HB4) in front of each such endpoint, in the
   filler sites nearest it, the smallest that brings it to 7 ps while its setup keeps 32 ps
   or what it had;
@@ -629,8 +632,8 @@ The ECO script reads the frozen routed database, extracts it with the updated ru
 every banned instance for its nearest allowed cell: its LVT twin where the kit allows one,
 which keeps the footprint and pins, or else the next drive of its family. It then repairs
 under the new capacitance without moving any cell of the frozen database: threshold swaps
-first; then, for a net still over its slew or capacitance limit, its driver sized up in place
-where the larger footprint fits into the filler to its right; then buffers, each put into the
+first; then, for a net still over its slew or capacitance limit at its driver's pin, the driver
+sized up in place where the larger footprint fits into the filler to its right; then buffers, each put into the
 filler sites nearest the centre of the loads that it takes over, with only the fillers under it
 taken out. Only the nets of new and resized cells are routed, with every other wire held as it
 was signed off (see Routing the changes below), and a new GDS is written. The frozen RTL and

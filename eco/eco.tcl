@@ -6,8 +6,9 @@
 # the frozen flow's eco stage). No cell of the frozen
 # database moves: a threshold swap keeps its footprint and pins (the LVT and
 # SLVT LEF macros of every family are the same but for their implant
-# layers: eco/compare_footprints.py), a driver is sized up only where the
-# larger footprint fits into the filler to its right, and a new buffer
+# layers: eco/compare_footprints.py), a driver is sized up only where its
+# own pin is over a limit and the larger footprint fits into the filler to
+# its right, and a new buffer
 # or delay cell goes into the filler or free sites nearest the loads that
 # it takes over, with only the fillers under it taken out. The nets of new and
 # resized cells are listed for the routing step (eco/route.tcl), which routes
@@ -182,8 +183,8 @@ eco_place::init $block
 set dbu [$block getDbUnitsPerMicron]
 
 # Electrical repair (eco/repair.tcl): each violating net's driver is first
-# sized up in place where the larger footprint fits; a register is not
-# sized. A net still over a limit then gets a buffer, after the global
+# sized up in place where its own pin is over a limit and the larger
+# footprint fits; a register is not sized. A net still over a limit then gets a buffer, after the global
 # router has started.
 set resized_lines [eco_repair::size_in_place $block $placed allowed]
 puts [join $resized_lines \n]

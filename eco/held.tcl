@@ -23,6 +23,46 @@ proc read_net_names {path} {
     return $names
 }
 
+# The violations of a detailed-route report (detailed_route -output_drc,
+# drt::check_drc -output_file), each as {type sources}: a source is a net's
+# name as the database keeps it (net:NAME), or the report's own text for
+# other kinds (inst:NAME and the like). The sources are split at white space
+# and never read as a Tcl list, which would take the backslashes out of an
+# escaped name: op_pc\[9\] would read as op_pc[9], which names no net, and a
+# violation between it and a held net would count as neither routed nor in
+# the way. A line of another form stops the caller, since its violation
+# would go uncounted.
+proc read_drc_report {path} {
+    set file [open $path]
+    set text [read $file]
+    close $file
+    set violations {}
+    set type ""
+    set number 0
+    foreach line [split $text \n] {
+        incr number
+        set trimmed [string trim $line]
+        if {$trimmed eq ""} {
+            continue
+        }
+        if {[regexp {^violation type:\s*(.*)$} $trimmed -> type]} {
+            lappend violations [list $type {}]
+        } elseif {[regexp {^srcs:(.*)$} $trimmed -> sources] && [llength $violations]} {
+            set names {}
+            foreach source [regexp -all -inline {\S+} $sources] {
+                regsub {^net:} $source {} source
+                lappend names $source
+            }
+            lset violations end 1 $names
+        } elseif {[regexp {^bbox = \(} $trimmed] && [llength $violations]} {
+            continue
+        } else {
+            error "$path:$number: unparsed line in the violation report: $trimmed"
+        }
+    }
+    return $violations
+}
+
 # Every signal net with wires and not in $route becomes special, its segments
 # as rectangles and its vias at their origins; the regular wires are then
 # taken off. Returns the count of nets and of shapes.

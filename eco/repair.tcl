@@ -1,9 +1,9 @@
 # Repair of a routed block that moves no standing cell
 #
 # Shared by the frozen flow's eco stage (flow/eco.tcl) and the kit-update ECO
-# (eco/eco.tcl). A violating net's driver is sized up only where the larger
-# footprint fits into the filler to its right; a net still over its limit
-# gets a buffer for its far loads, and an endpoint short of hold gets a
+# (eco/eco.tcl). A violating net's driver is sized up only where its own pin
+# is over a limit and the larger footprint fits into the filler to its
+# right; a net still over its limit gets a buffer for its far loads, and an endpoint short of hold gets a
 # delay cell in front of it, each put into the filler sites nearest the
 # loads that it serves (eco/place.tcl). The callers list the nets of new and
 # resized cells, which the routing step (eco/route.tcl) routes with every
@@ -104,13 +104,22 @@ proc eco_repair::larger_drives {master_name allowed_proc} {
 # drive that fits and clears the net, on the parasitics as read; a register
 # is not sized, since its clock net would be routed again (in a first run,
 # SDFHx2 to SDFHx3 took one leaf net of the clock tree into the routing).
-# Returns the report lines.
+# Nor is a driver whose own pin is within the limits while loads are over
+# them: the wire then sets the loads' slew, which a larger drive lowers by a
+# few percent, and the new footprint has the net routed again, which can
+# take that back and more. Such a net's far loads get a buffer instead
+# (buffer_electrical). Returns the report lines.
 proc eco_repair::size_in_place {block placed allowed_proc} {
     set db [ord::get_db]
     set lines {}
     foreach net_name [violating_nets] {
         set inst [net_driver_inst $net_name]
         if {$inst eq "NULL" || ![dict exists $placed [$inst getName]]} {
+            continue
+        }
+        set driver_pin [get_full_name [get_pins -of_objects [net_by_name $net_name] -filter "direction==output"]]
+        if {$driver_pin ni [electrical_violators]} {
+            lappend lines [format "ECO size %-40s not sized: only loads of %s are over a limit, which the wire sets" [$inst getName] $net_name]
             continue
         }
         # A cell on a clock net is not sized: its clock pin would move, and

@@ -148,25 +148,18 @@ switch -- $step {
         step_done "detailed route"
         # Violations: the report gives each with its sources (net:NAME, or the
         # bare name of a net); a held net among them is in the way
-        set report [open $prefix.route.drc.rpt]
-        set text [read $report]
-        close $report
         set violations 0
         set in_way {}
         set others {}
-        foreach line [split $text \n] {
-            if {[string match "violation type:*" [string trim $line]]} {
-                incr violations
-            } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
-                foreach source $sources {
-                    regsub {^net:} $source {} name
-                    if {[$block findNet $name] ne "NULL"} {
-                        if {![dict exists $route $name]} {
-                            dict set in_way $name 1
-                        }
-                    } else {
-                        dict set others $source 1
+        foreach violation [read_drc_report $prefix.route.drc.rpt] {
+            incr violations
+            foreach name [lindex $violation 1] {
+                if {[$block findNet $name] ne "NULL"} {
+                    if {![dict exists $route $name]} {
+                        dict set in_way $name 1
                     }
+                } else {
+                    dict set others $name 1
                 }
             }
         }
@@ -175,9 +168,6 @@ switch -- $step {
                 write_names $prefix.in_way $in_way
             }
             error "ECO route scratch: $violations violations, [dict size $in_way] held nets in them ([lrange [dict keys $in_way] 0 9]), other sources [lrange [dict keys $others] 0 9]"
-        }
-        if {[string trim $text] ne ""} {
-            error "ECO route scratch: the violation report has text but no violation was read: see $prefix.route.drc.rpt"
         }
         set moved {}
         dict for {name -} $visible {
@@ -259,32 +249,23 @@ switch -- $step {
                 error "ECO route splice: the checker wrote no report for $name"
             }
             incr checked
-            set report [open $report_file]
-            set sources {}
-            foreach line [split [read $report] \n] {
-                if {[regexp {^\s*srcs:(.*)$} $line -> text]} {
-                    set nets {}
-                    foreach source $text {
-                        regsub {^net:} $source {} source
-                        lappend nets $source
+            foreach violation [read_drc_report $report_file] {
+                set nets [lindex $violation 1]
+                set routed_among 0
+                foreach other $nets {
+                    if {[dict exists $route $other]} {
+                        set routed_among 1
                     }
-                    set routed_among 0
+                }
+                if {$routed_among} {
+                    incr new_violations
                     foreach other $nets {
-                        if {[dict exists $route $other]} {
-                            set routed_among 1
-                        }
-                    }
-                    if {$routed_among} {
-                        incr new_violations
-                        foreach other $nets {
-                            if {![dict exists $route $other] && [$block findNet $other] ne "NULL"} {
-                                dict set in_way $other 1
-                            }
+                        if {![dict exists $route $other] && [$block findNet $other] ne "NULL"} {
+                            dict set in_way $other 1
                         }
                     }
                 }
             }
-            close $report
         }
         puts "ECO route splice: the checker ran around $checked routed nets and found $new_violations violations with a routed net"
         if {$new_violations} {

@@ -159,6 +159,30 @@ def main():
     record("spef without units", status != 0 and expected in output,
            f"exit {status} (expected not 0), '{expected}' {'seen' if expected in output else 'not seen'}", output)
 
+    # The held-route step's reading of the router's violation reports: an
+    # escaped net name keeps its backslashes, so that it matches the
+    # database's name, and a line of another form stops the reading
+    drc_script = WORK / "drc_report.tcl"
+    drc_script.write_text(
+        f"source {ROOT / 'eco/held.tcl'}\n"
+        "foreach violation [read_drc_report $::env(DRC_CASE)] {\n"
+        "    puts \"VIOLATION [lindex $violation 0] | [join [lindex $violation 1] { }]\"\n"
+        "}\n")
+    for case, expected_status, expected in [
+            ("drc_escaped_names.rpt", 0,
+             "VIOLATION Lef58SpacingEndOfLine | _36250_ op_pc\\[9\\]"),
+            ("drc_unparsed.rpt", 1, "drc_unparsed.rpt:4: unparsed line")]:
+        result = subprocess.run([OPENROAD, "-no_init", "-no_splash", "-exit", str(drc_script)],
+                                capture_output=True, text=True, cwd=ROOT, timeout=600,
+                                env={**os.environ, "DRC_CASE": str(CASES / case)})
+        status, output = result.returncode, result.stdout + result.stderr
+        count = output.count("VIOLATION ")
+        passed = (status == 0) == (expected_status == 0) and expected in output
+        if expected_status == 0:
+            passed = passed and count == 3 and "inst:u_page_report.pending\\[3\\]_reg" in output
+        record(case, passed, f"exit {status} (expected {'0' if expected_status == 0 else 'not 0'}), "
+               f"{count} violations read, '{expected}' {'seen' if expected in output else 'not seen'}", output)
+
     failed = results.count(False)
     print(f"test-eco-checks: {len(results)} cases, {failed} not as expected")
     return 1 if failed else 0

@@ -5,8 +5,10 @@
 # extraction of the routed wires leaves under the stage's targets, with the
 # kit-update ECO's methods and code (eco/repair.tcl, eco/place.tcl):
 # - slew and capacitance: the faster twin of each violating net's driver,
-#   then a driver sized up where the larger footprint fits into the filler
-#   to its right, then a buffer for the far loads;
+#   then a driver sized up where its own pin is over a limit and the larger
+#   footprint fits into the filler to its right, then a buffer for the far
+#   loads (the only remedy where only loads are over, since the wire sets
+#   their slew);
 # - hold: a delay cell in front of each endpoint under the target, in the
 #   filler sites nearest it, keeping the endpoint's setup;
 # - setup: threshold swaps alone.
