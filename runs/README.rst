@@ -49,6 +49,8 @@ route-08  40,987 cells    routed, streamed     +32.2     0    +7.2    0         
 eco-05    40,987 cells    ECO, signed off      +9.3      0    +8.2    0         0    43,752   6,464 um2
 route-09  42,378 cells    routed, streamed     +36.8     0    +5.9    0         4    44,042   6,492 um2
 eco-06    42,378 cells    ECO, not signed off  +8.7      0    +7.0    0         4    44,044   6,493 um2
+route-10  42,378 cells    routed, streamed     +36.8     0    +5.9    0         0    44,043   6,492 um2
+eco-07    42,378 cells    ECO, signed off      +8.7      0    +7.1    0         0    44,045   6,493 um2
 ========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
 
 Records:
@@ -114,3 +116,10 @@ Records:
   route-09-layout.png).
 - eco-06-kit-update.rst: the kit-update ECO on route-09, SIGNOFF FAIL on the same markers and
   on 6 pins of one net over the slew limit at FF under the updated kit.
+- route-10-eco-stage.rst: route-09's routed database through the eco stage again, with the
+  held-route checker reading escaped net names and a wire-set net buffered instead of its
+  driver sized; SIGNOFF PASS, and the hand-off views of route-10 and eco-07 (layout in
+  route-10-layout.png).
+- eco-07-kit-update.rst: the kit-update ECO on route-10, 11 banned instances swapped, two delay
+  cells and four nets routed in one attempt, SIGNOFF PASS, and the before-and-after table
+  against eco-06.

@@ -147,8 +147,8 @@ The worst hold path at FF is ``u_fill.inst_data[22]`` to ``u_lookup.op_fields_he
 (+5.9 ps), next to the nine delay cells on that register: the cells were sized on estimated
 wires for 7 ps, and the routed extraction reads less. That is under the 6 ps that the
 integration notes keep for flat timing at the top, and is listed in the README. The worst slew
-at FF, 313.4 ps, is on the 29 loads of ``net6996``, whose BUFx12 the eco stage sized on the
-estimate; it is within the limit but not within the stage's 5% margin.
+at FF, 313.4 ps, is on the 29 loads of ``net6996``, whose driver the eco stage sized to
+BUFx10 (runs/route-10-eco-stage.rst gives why that did not hold); it is within the limit but not within the stage's 5% margin.
 
 What was not done: the routing markers are not repaired, no release runs or hand-off views
 were made, and route-09's stages were not rebuilt a second time to show that they repeat.
