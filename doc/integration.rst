@@ -88,10 +88,10 @@ add.
 =================  ==========================  ==========================  =================
 design             VDD: worst drop             VSS: worst drop             left to the top
 =================  ==========================  ==========================  =================
-frozen, route-09   1.77% (12.4 mV), at a       1.62% (11.3 mV), at a       0.73% of the
+frozen, route-10   1.77% (12.4 mV), at a       1.62% (11.3 mV), at a       0.73% of the
                    protection bank macro       bundle store macro          supply on VDD
                    (151.4, 235.0 um)           (30.8, 48.4 um)
-ECO, eco-06        1.77% (12.4 mV)             1.62% (11.4 mV)             0.73% of the
+ECO, eco-07        1.77% (12.4 mV)             1.62% (11.4 mV)             0.73% of the
                                                                            supply on VDD
 release 1.1:       1.92% (13.5 mV)             1.76% (12.3 mV)             0.58% of the
 route-07                                                                   supply on VDD
@@ -100,13 +100,13 @@ eco-04                                                                     suppl
 =================  ==========================  ==========================  =================
 
 The figures are sign-off's ``ir`` check on each design's final database, at the workload's
-power (94.39 mW at TT in route-09, at the powers that the statement of work gives the macros;
-94.46 mW in eco-06). Both sign-off configurations name their extraction rules and LEFs,
-so route-09's and eco-06's figures stand on the same sheet resistance of M8 and M9, 0.336 and
+power (94.39 mW at TT in route-10, at the powers that the statement of work gives the macros;
+94.46 mW in eco-07). Both sign-off configurations name their extraction rules and LEFs,
+so route-10's and eco-07's figures stand on the same sheet resistance of M8 and M9, 0.336 and
 0.356 ohm a square, on which the pads feed the grid; the frozen configuration of release 1.1
 named neither and its check took 0.401 for both, which is why route-07's figure reads 0.15
 points higher. The top should budget the figure of the design that it integrates on the
-extraction rules' resistance, 1.77% for route-09 or eco-06, since that is the resistance that
+extraction rules' resistance, 1.77% for route-10 or eco-07, since that is the resistance that
 the block's timing is extracted with; a top that keeps release 1.1's route-07 budgets 1.92%.
 
 
@@ -137,18 +137,18 @@ Clock insertion delay
 
 The top balances its clocks to the block's registers with these delays, from the ``clk`` and
 ``pclk`` pins to the registers' clock pins, measured by the project's check_targets on the
-block's own final extraction (SPEF at SS and FF). The macros' clock pins see 310.6 ps at SS and
-198.0 ps at FF at the earliest in route-07 (311.6 and 198.8 ps in eco-04, whose clock wires are
-route-07's, under the updated kit's capacitance), since each macro is
-clocked one buffer level ahead of the registers around it.
+block's own final extraction (SPEF at SS and FF). The clock pins other than the registers',
+the macros' among them, see 292.8 ps at SS and 186.4 ps at FF at the earliest in route-10
+(293.8 and 187.0 ps in eco-07, whose clock wires are route-10's, under the updated kit's
+capacitance), since each macro is clocked one buffer level ahead of the registers around it.
 
 ================  =====  ==========================  ==========================
 design            clock  SS: mean (range)            FF: mean (range)
 ================  =====  ==========================  ==========================
-frozen, route-09  clk    403.0 ps (376.0 to 450.9)   251.7 ps (233.3 to 280.2)
-frozen, route-09  pclk   104.2 ps (102.1 to 106.5)   59.3 ps (57.4 to 61.3)
-ECO, eco-06       clk    405.0 ps (377.2 to 453.5)   252.8 ps (234.1 to 281.6)
-ECO, eco-06       pclk   104.5 ps (102.4 to 106.8)   59.4 ps (57.5 to 61.5)
+frozen, route-10  clk    403.0 ps (376.0 to 450.9)   251.7 ps (233.3 to 280.2)
+frozen, route-10  pclk   104.2 ps (102.1 to 106.5)   59.3 ps (57.4 to 61.3)
+ECO, eco-07       clk    405.0 ps (377.2 to 453.5)   252.8 ps (234.1 to 281.6)
+ECO, eco-07       pclk   104.5 ps (102.4 to 106.8)   59.4 ps (57.5 to 61.5)
 frozen, route-07  clk    393.8 ps (371.2 to 440.0)   245.5 ps (228.6 to 285.2)
 frozen, route-07  pclk   104.5 ps (101.1 to 107.0)   59.6 ps (56.8 to 61.7)
 ECO, eco-04       clk    395.6 ps (372.3 to 442.8)   246.6 ps (229.3 to 287.1)
@@ -156,7 +156,7 @@ ECO, eco-04       pclk   104.8 ps (101.3 to 107.3)   59.8 ps (56.9 to 61.8)
 ================  =====  ==========================  ==========================
 
 route-07 and eco-04 are release 1.1's. The clk tree misses the plan's 300 ps and 40 ps (the
-spread is 74.9 ps at SS and 46.9 ps at FF in route-09, 76.2 and 47.5 ps in eco-06, 68.8 ps and
+spread is 74.9 ps at SS and 46.9 ps at FF in route-10, 76.2 and 47.5 ps in eco-07, 68.8 ps and
 56.6 ps in route-07, 70.5 ps and 57.8 ps in eco-04, which keeps every clock wire of route-07 and
 differs only by the updated kit's capacitance); it
 is listed as open in the README. The port budgets count from the mean arrival, so a top that balances its
@@ -201,7 +201,7 @@ Scan
 
 The block has ``SCAN_CHAINS`` = 12 chains with ports ``scan_in[11:0]`` and ``scan_out[11:0]``
 on the south edge. Chains 0 to 10 hold the clk flops, 582 or 583 each, and chain 11 the 59 pclk
-flops (check_scan on route-07 and eco-04), and every chain shifts 647 bits in check_scan's flush. Each
+flops (check_scan on route-10 and eco-07), and every chain shifts 647 bits in check_scan's flush. Each
 clock gate's flops sit together on one chain, so that a shift rarely crosses from one branch of
 the clock tree into another. The chains are stitched by location
 after placement, so the RTL ties ``scan_out`` low and only the hand-off netlist has them
@@ -213,39 +213,37 @@ Hold margin for flat timing
 ---------------------------
 
 The block aims to keep at least 6 ps of hold slack at FF in both modes, since a flat run at a
-top read hold inside a block 4 to 6 ps worse than the block alone. route-09 keeps 5.9 ps, so a
+top read hold inside a block 4 to 6 ps worse than the block alone. route-10 keeps 5.9 ps, so a
 top that integrates it should time hold flat and allow for that 0.1 ps. Sign-off's worst hold
 slack:
 
 =================  ============  ============  ==================================================
 design             func, FF      shift, FF     worst path
 =================  ============  ============  ==================================================
-frozen, route-09   +5.9 ps       +5.9 ps       ``u_fill.inst_data[22]`` to
+frozen, route-10   +5.9 ps       +5.9 ps       ``u_fill.inst_data[22]`` to
                                                ``u_lookup.op_fields_held[37]``
-ECO, eco-06        +7.0 ps       +7.0 ps       ``u_fill.inst_data[20]`` to
+ECO, eco-07        +7.1 ps       +7.1 ps       ``u_fill.inst_data[20]`` to
                                                ``u_lookup.op_fields_held[35]``
 frozen, route-07   +11.0 ps      +11.0 ps      scan link ``u_protect`` bank 0 ``armed[136]`` to
                                                bank 1 ``stage_tag[3]/SI``
 ECO, eco-04        +12.0 ps      +12.0 ps      the same scan link as route-07's
 =================  ============  ============  ==================================================
 
-The early clock-to-output that the Liberty models leave out is 17.0 ps under the late one on
-``bundle_data[0]`` at SS (435.9 against the model's 452.9 ps in route-07's read-back) and 8.9 ps at FF,
-and 16.8 ps and 8.7 ps in eco-04's (435.9 against 452.7 ps at SS), so a top's hold check on the block's outputs through the models is optimistic by that much; flat
-timing with the netlist and SPEF has no such gap.
+The early clock-to-output that the Liberty models leave out is 16.6 ps under the late one on
+``bundle_data[0]`` at SS (453.6 against the model's 470.2 ps in route-10's read-back) and 8.7 ps
+at FF, and 16.4 ps and 8.6 ps in eco-07's (456.7 against 473.0 ps at SS), so a top's hold check
+on the block's outputs through the models is optimistic by that much; flat timing with the
+netlist and SPEF has no such gap.
 
 
 Hand-off views
 --------------
 
-The hand-off views of route-09 and eco-06 have not been built yet; those below are release
-1.1's, whose RTL does not have the repairs of route-09.
-
-``make handoff`` writes the views of the frozen design (route-07) to ``build/grimma_tc/handoff/``
-and those of the kit-update ECO (eco-04) to ``build/grimma_tc_eco/handoff/``. Both sets were
-built and read back in the checkout of release-1.1 (runs/release-1.1.rst), within 2 ps on every
-arc compared (12 arcs at SS and at FF for each), and the ECO's have the same checksums as those
-built in eco-04's checkout, apart from the GDS and SPEF, which carry the time of writing. Both sets come from the final routed
+``make handoff`` writes the views of the frozen design (route-10) to ``build/grimma_tc/handoff/``
+and those of the kit-update ECO (eco-07) to ``build/grimma_tc_eco/handoff/``. Both sets were
+built and read back after the two designs' sign-off runs (runs/route-10-eco-stage.rst), within
+2 ps on every arc compared (12 arcs at SS and at FF for each). Release 1.1's views, of route-07
+and eco-04 and the RTL before the repairs, are those of runs/release-1.1.rst. Both sets come from the final routed
 database and the final extraction of their design, and the ECO's timing models are written with
 the updated kit's Liberty. Until the ECO has finished, ``make handoff HANDOFF_DESIGNS=grimma_tc``
 builds the frozen design's views alone. Each folder holds a ``manifest.txt`` with the checksum of

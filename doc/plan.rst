@@ -772,13 +772,16 @@ rebuilt route-07 and eco-04 byte for byte (the GDS's and SPEF's time stamps apar
 ended SIGNOFF PASS, ``signoff run --release`` ended SIGNOFF PASS for both, and ``make
 handoff`` built and read back both sets of views (runs/release-1.1).
 
-route-09 (runs/route-09-repairs) is the frozen layout that the repository now builds: the
+route-10 (runs/route-10-eco-stage) is the frozen layout that the repository now builds, and
+eco-07 (runs/eco-07-kit-update) its kit-update ECO; both end SIGNOFF PASS. They carry the
 repaired RTL of commit c6932db (a core reset sets the scrub-done flag, the APB answer stays
-held through a clk reset, the scrub's slot rate, and the counters' event registers reset), laid
-out by route-08's flow from a clean checkout, with the eco stage's lookup of new cells of
-commit 2aa4849. Its sign-off fails on four routing markers that the eco stage left (listed in ``signoff/pending``). route-08 (runs/route-08-hold), of the RTL before the
+held through a clk reset, the scrub's slot rate, and the counters' event registers reset),
+laid out by route-08's flow from a clean checkout through detailed routing (route-09,
+runs/route-09-repairs), with the eco stage of commit a872459: its held-route checker reads the
+router's escaped net names, and its repair buffers the far loads of a net whose slew the wire
+sets rather than sizing the net's driver. route-08 (runs/route-08-hold), of the RTL before the
 repairs, replaced route-07's 4,957 hold buffers by 1,998 with 15 ps of hold at global routing
-and the eco stage's delay cells; route-09 keeps that method. Release 1.1 (route-07 and eco-04)
+and the eco stage's delay cells; route-10 keeps that method. Release 1.1 (route-07 and eco-04)
 has the RTL of 8629706, without the repairs.
 
 route-06 (flow of commit 0b3d515) was the ECO's first start (runs/eco-02); it was not signed

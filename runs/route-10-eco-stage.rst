@@ -1,5 +1,5 @@
 route-10: route-09's routed database through the eco stage again
-===============================================================
+================================================================
 
 route-10 is route-09 (runs/route-09-repairs.rst) from its detailed routing on: the same RTL
 (commit c6932db), constraints, floorplan, clock tree and routed database ``5_route.odb``, with
