@@ -661,9 +661,11 @@ as fixed shapes of their nets. The listed nets are routed there, globally and in
 wires are read out with OpenROAD's wire decoder and encoded again on the same nets of the
 repaired database, whose other wires are never taken off. The step then compares every net's
 wires with the frozen database's shape for shape and stops if a net that it did not route
-changed. The router in the scratch session does not apply corner spacing against special wires,
-so the router's checker (``drt::check_drc``) runs around every routed net on the spliced
-database. An attempt whose checker or router finds violations with held nets shows those nets
+changed. The router in the scratch session does not apply corner spacing or the end-of-line
+rules against special wires, so the router's checker (``drt::check_drc``) runs around every
+routed net on the spliced database. Its report names nets as the database keeps them, with
+escaped brackets (``op_pc\[9\]``), and is read as text split at white space, never as a Tcl
+list; a line of any other form stops the step. An attempt whose checker or router finds violations with held nets shows those nets
 to the router as plain wires in the next attempt (the router may then move them, and those that
 it moves are written out too), and one that stops at a pin without an access point (DRT-1231)
 routes the nets whose wires lie on that pin as well; after three failed attempts, and only
