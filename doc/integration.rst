@@ -239,7 +239,7 @@ netlist and SPEF has no such gap.
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the frozen design (route-10) to ``build/grimma_tc/handoff/``
+The views below are release 1.2's. ``make handoff`` writes the views of the frozen design (route-10) to ``build/grimma_tc/handoff/``
 and those of the kit-update ECO (eco-07) to ``build/grimma_tc_eco/handoff/``. Both sets were
 built and read back after the two designs' sign-off runs (runs/route-10-eco-stage.rst), within
 2 ps on every arc compared (12 arcs at SS and at FF for each). Release 1.1's views, of route-07

@@ -783,8 +783,10 @@ runs/route-09-repairs), with the eco stage of commit a872459: its held-route che
 router's escaped net names, and its repair buffers the far loads of a net whose slew the wire
 sets rather than sizing the net's driver. route-08 (runs/route-08-hold), of the RTL before the
 repairs, replaced route-07's 4,957 hold buffers by 1,998 with 15 ps of hold at global routing
-and the eco stage's delay cells; route-10 keeps that method. Release 1.1 (route-07 and eco-04)
-has the RTL of 8629706, without the repairs.
+and the eco stage's delay cells; route-10 keeps that method. Release 1.2 is route-10 and
+eco-07: a clean checkout of a872459 rebuilt both byte for byte, and ``signoff run --release``
+ended SIGNOFF PASS for both (runs/release-1.2). Release 1.1 (route-07 and eco-04) has the RTL of
+8629706, without the repairs.
 
 route-06 (flow of commit 0b3d515) was the ECO's first start (runs/eco-02); it was not signed
 off, on the slew of one scan-enable net.

@@ -51,6 +51,8 @@ route-09  42,378 cells    routed, streamed     +36.8     0    +5.9    0         
 eco-06    42,378 cells    ECO, not signed off  +8.7      0    +7.0    0         4    44,044   6,493 um2
 route-10  42,378 cells    routed, streamed     +36.8     0    +5.9    0         0    44,043   6,492 um2
 eco-07    42,378 cells    ECO, signed off      +8.7      0    +7.1    0         0    44,045   6,493 um2
+rel-1.2   42,378 cells    both, released       +36.8     0    +5.9    0         0    44,043   6,492 um2
+          (ECO)           ECO, released        +8.7      0    +7.1    0         0    44,045   6,493 um2
 ========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
 
 Records:
@@ -123,3 +125,5 @@ Records:
 - eco-07-kit-update.rst: the kit-update ECO on route-10, 11 banned instances swapped, two delay
   cells and four nets routed in one attempt, SIGNOFF PASS, and the before-and-after table
   against eco-06.
+- release-1.2.rst: route-10 and eco-07 rebuilt byte for byte from a clean checkout at commit
+  a872459, and the release runs of both.
