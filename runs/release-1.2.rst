@@ -43,7 +43,11 @@ kit-update ECO: repair              141 s, 3.7 GB                 repaired datab
 kit-update ECO: routing             1 attempt (108 s and 59 s)    routed database the same
 kit-update ECO: threshold round     115 s                         database the same
 kit-update ECO: final views         --                            database, netlist and DEF
-                                                                  the same
+                                                                  the same; both SPEF files the
+                                                                  same but their ``*DATE``; the
+                                                                  GDS the same in every record
+                                                                  but the time stamps of BGNLIB
+                                                                  and 106 BGNSTR
 ==================================  ============================  ===========================
 
 The times are longer than route-09's (detailed routing 5,759 s there) since the clone ran at the
@@ -67,3 +71,6 @@ tree's plan targets, listed in ``signoff/pending``.
 What this release was not: no single ``make signoff`` ran from the clean checkout, and the
 release runs judged the first checkout's databases, which the clean checkout's equal byte for
 byte (above).
+
+The GDS comparison walked both files record by record and skipped only the dates of the BGNLIB
+and BGNSTR records; the SPEF comparison dropped only the ``*DATE`` line.
