@@ -183,6 +183,33 @@ def main():
         record(case, passed, f"exit {status} (expected {'0' if expected_status == 0 else 'not 0'}), "
                f"{count} violations read, '{expected}' {'seen' if expected in output else 'not seen'}", output)
 
+    # The functional patch: a changed gate is replaced and proved, a dump
+    # with a line of another form stops it, and the proof refuses a patched
+    # netlist with the edit left out
+    liberty = [str(path) for vt in ("L", "SL") for path in sorted((PLATFORM / "lib/NLDM").glob(f"asap7sc7p5t_*_{vt}VT_SS_nldm_2*"))]
+    patch_out = WORK / "patch_case"
+    status, output = run([sys.executable, "eco/functional_patch.py", str(CASES / "patch_base.dump"),
+                          str(CASES / "patch_repaired.dump"), "--liberty", *liberty, "--out", str(patch_out)])
+    edits = patch_out.with_suffix(".patch").read_text().splitlines() if status == 0 else []
+    expected = ["add patch_cell_2 OR2x2_ASAP7_75t_L A=a B=b Y=patch_net_1", "reconnect r1 D n1 patch_net_1", "remove g1"]
+    record("patch of a changed gate", status == 0 and edits == expected and "Networks are equivalent" in output,
+           f"exit {status} (expected 0), edits {'as expected' if edits == expected else edits}", output)
+    status, output = run([sys.executable, "eco/functional_patch.py", str(CASES / "patch_unparsed.dump"),
+                          str(CASES / "patch_repaired.dump"), "--liberty", *liberty, "--out", str(WORK / "patch_bad")])
+    expected = "patch_unparsed.dump:19: unparsed line"
+    record("patch_unparsed.dump", status == 1 and expected in output,
+           f"exit {status} (expected 1), '{expected}' {'seen' if expected in output else 'not seen'}", output)
+    sys.path.insert(0, str(ROOT / "eco"))
+    import functional_patch
+    old = functional_patch.Netlist(str(CASES / "patch_base.dump"))
+    new = functional_patch.Netlist(str(CASES / "patch_repaired.dump"))
+    functions, _ = functional_patch.read_liberty(liberty, {"AND2x2_ASAP7_75t_L", "OR2x2_ASAP7_75t_L", "XOR2x2_ASAP7_75t_L"})
+    unpatched = functional_patch.patched_model(functional_patch.Model(old, functions),
+                                               {"removed": [], "added": [], "reconnect": []}, functions)
+    proof = functional_patch.prove(unpatched, functional_patch.Model(new, functions), str(WORK / "patch_unpatched"))
+    record("proof without the edit", isinstance(proof, dict) and proof.get(("port", "a")) is not None,
+           f"counterexample {proof}" if isinstance(proof, dict) else f"proved: {proof}")
+
     failed = results.count(False)
     print(f"test-eco-checks: {len(results)} cases, {failed} not as expected")
     return 1 if failed else 0
