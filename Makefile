@@ -4,15 +4,27 @@ DESIGN := grimma_tc
 BUILD := build/$(DESIGN)
 STAMPS := $(BUILD)/stamps
 
+# The frozen layout is laid out from floorplan to routing in BASE, on the RTL
+# before its repairs (rtl/ with eco/rtl_repairs.patch taken back), and the
+# repairs reach its routed database as a functional patch (5_2_patch). Its
+# clock tree, placement and wires are then those of the released layout.
+BASE := build/$(DESIGN)_base
+BASE_MAKE = BUILD_DIR=$(abspath $(BASE)) $(MAKE) --no-print-directory BUILD=$(BASE)
+ifeq ($(BUILD),$(BASE))
+RTL_DIR := $(BASE)/rtl
+else
+RTL_DIR := rtl
+endif
+
 YOSYS ?= yosys
 OPENROAD ?= openroad
 OPENROAD_RUN = $(OPENROAD) -no_init -no_splash -exit
 TIME = /usr/bin/time -f "%e s elapsed, %M kB peak"
 
-RTL := $(sort $(wildcard rtl/*.sv))
+RTL := $(sort $(wildcard $(RTL_DIR)/*.sv))
 SDC := constraints/func.sdc constraints/shift.sdc constraints/common.sdc
 
-.PHONY: all synth floorplan place ci-flow check-floorplan place-image place-congestion
+.PHONY: all synth floorplan place ci-flow check-floorplan place-image place-congestion base-rtl
 all: place
 
 -include model/model.mk
@@ -37,42 +49,66 @@ $(STAMPS)/place: $(BUILD)/2_floorplan.odb flow/setup.tcl flow/place.tcl $(SDC) F
 # Synthesis
 synth: $(BUILD)/1_synth.v
 $(BUILD)/1_synth.v: $(STAMPS)/synth
-	$(TIME) -o $(BUILD)/1_synth.time $(YOSYS) -q -l $(BUILD)/1_synth.log -c flow/synth.tcl \
+	RTL_DIR=$(abspath $(RTL_DIR)) $(TIME) -o $(BUILD)/1_synth.time $(YOSYS) -q -l $(BUILD)/1_synth.log -c flow/synth.tcl \
 		|| { tail -n 20 $(BUILD)/1_synth.log; exit 1; }
 	@cat $(BUILD)/1_synth_cells.txt $(BUILD)/1_synth.time
 
-# Floorplan, pins, taps and power grid
+# The RTL of the layout's base
+base-rtl: $(BASE)/rtl/ready
+$(BASE)/rtl/ready: $(wildcard rtl/*.sv) eco/rtl_repairs.patch
+	rm -rf $(BASE)/rtl
+	mkdir -p $(BASE)/rtl
+	cp rtl/*.sv $(BASE)/rtl/
+	patch -R -p1 -s -d $(BASE) --no-backup-if-mismatch -r - < eco/rtl_repairs.patch
+	@touch $@
+
+# The layout's stages run in the base's folder
+ifeq ($(BUILD),$(BASE))
 floorplan: $(BUILD)/2_floorplan.odb
+place: $(BUILD)/3_place.odb
+place-image: $(BUILD)/3_place.png
+place-congestion: $(BUILD)/3_place_congestion.log
+scan: $(BUILD)/3_scan.odb
+cts: $(BUILD)/4_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_route.odb
+ci-flow: place
+	$(OPENROAD_RUN) flow/check_flow.tcl > $(BUILD)/3_place_check.log 2>&1 || \
+		{ grep '^FAIL\|failures' $(BUILD)/3_place_check.log; exit 1; }
+	@tail -n 1 $(BUILD)/3_place_check.log
+else
+floorplan place place-image place-congestion scan cts grt route: base-rtl
+	$(BASE_MAKE) $@
+# CI also takes the repaired RTL's synthesis, which the function checks and
+# the patch read
+ci-flow: base-rtl $(BUILD)/1_synth.v
+	$(BASE_MAKE) $@
+$(BASE)/3_place.odb $(BASE)/3_scan.odb $(BASE)/5_route.odb: base-rtl FORCE
+	$(BASE_MAKE) $@
+endif
+
+# Floorplan, pins, taps and power grid
 $(BUILD)/2_floorplan.odb: $(STAMPS)/floorplan
 	$(TIME) -o $(BUILD)/2_floorplan.time $(OPENROAD_RUN) flow/floorplan.tcl > $(BUILD)/2_floorplan.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/2_floorplan.log; exit 1; }
 	@cat $(BUILD)/2_floorplan.txt $(BUILD)/2_floorplan.time
 
 # Global placement with repair, and detailed placement
-place: $(BUILD)/3_place.odb
 $(BUILD)/3_place.odb: $(STAMPS)/place
 	$(TIME) -o $(BUILD)/3_place.time $(OPENROAD_RUN) flow/place.tcl > $(BUILD)/3_place.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/3_place.log; exit 1; }
 	@cat $(BUILD)/3_place.txt $(BUILD)/3_place.time
 
-place-image: $(BUILD)/3_place.png
 $(BUILD)/3_place.png: $(BUILD)/3_place.odb flow/image.tcl
 	QT_QPA_PLATFORM=offscreen $(OPENROAD_RUN) flow/image.tcl > $(BUILD)/3_place_image.log 2>&1
 
-place-congestion: $(BUILD)/3_place_congestion.log
 $(BUILD)/3_place_congestion.log: $(BUILD)/3_place.odb flow/congestion.tcl
 	$(OPENROAD_RUN) flow/congestion.tcl > $@.tmp 2>&1 || { tail -n 20 $@.tmp; exit 1; }
 	@mv $@.tmp $@
 	@sed -n '/^Layer  *Resource/,/^Total/p' $@
 
-# Flow through placement, then its checks
-ci-flow: place
-	$(OPENROAD_RUN) flow/check_flow.tcl > $(BUILD)/3_place_check.log 2>&1 || \
-		{ grep '^FAIL\|failures' $(BUILD)/3_place_check.log; exit 1; }
-	@tail -n 1 $(BUILD)/3_place_check.log
-
-FLOORPLAN_DB ?= $(BUILD)/3_place.odb
-check-floorplan: $(if $(filter $(BUILD)/3_place.odb,$(FLOORPLAN_DB)),place)
+FLOORPLAN_DB ?= $(BASE)/3_place.odb
+check-floorplan: $(if $(filter $(BASE)/3_place.odb,$(FLOORPLAN_DB)),place)
 	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(FLOORPLAN_DB)
 
 FORCE:
@@ -91,19 +127,18 @@ check-xprop: $(BUILD)/1_synth.v
 $(STAMPS)/scan: $(BUILD)/3_place.odb flow/setup.tcl flow/scan.tcl FORCE
 	$(stamp)
 
-scan: $(BUILD)/3_scan.odb
 $(BUILD)/3_scan.odb: $(STAMPS)/scan
 	$(OPENROAD_RUN) flow/scan.tcl > $(BUILD)/3_scan.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/3_scan.log; exit 1; }
 	@cat $(BUILD)/3_scan.txt
 
 # Both checks take the final views once they exist
-SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/6_final.v) $(BUILD)/3_scan.v)
-check-scan: $(if $(filter $(BUILD)/3_scan.v,$(SCAN_NETLIST)),scan)
-	python3 scripts/check_scan.py $(SCAN_NETLIST)
+SCAN_NETLIST ?= $(firstword $(wildcard $(BUILD)/6_final.v) $(BASE)/3_scan.v)
+check-scan: $(if $(filter $(BASE)/3_scan.v,$(SCAN_NETLIST)),scan)
+	python3 scripts/check_scan.py $(SCAN_NETLIST) --chains $(firstword $(wildcard $(BUILD)/scan_chains.txt) $(BASE)/scan_chains.txt)
 
-TARGETS_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BUILD)/3_scan.odb)
-check-targets: $(if $(filter $(BUILD)/3_scan.odb,$(TARGETS_DB)),scan)
+TARGETS_DB ?= $(firstword $(wildcard $(BUILD)/6_final.odb) $(BASE)/3_scan.odb)
+check-targets: $(if $(filter $(BASE)/3_scan.odb,$(TARGETS_DB)),scan)
 	$(OPENROAD) -python -no_splash -exit scripts/check_targets.py $(TARGETS_DB)
 
 # Clock trees, routing, the final views, hand-off and sign-off
@@ -131,21 +166,18 @@ $(STAMPS)/final: $(BUILD)/5_3_eco.odb flow/setup.tcl flow/report.tcl flow/finish
 	$(stamp)
 
 # Clock trees and timing repair at both corners
-cts: $(BUILD)/4_cts.odb
 $(BUILD)/4_cts.odb: $(STAMPS)/cts
 	$(TIME) -o $(BUILD)/4_cts.time $(OPENROAD_RUN) flow/clock.tcl > $(BUILD)/4_cts.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/4_cts.log; exit 1; }
 	@cat $(BUILD)/4_cts.txt $(BUILD)/4_cts.time
 
 # Global routing and repair on its parasitics
-grt: $(BUILD)/5_1_grt.odb
 $(BUILD)/5_1_grt.odb: $(STAMPS)/grt
 	$(TIME) -o $(BUILD)/5_1_grt.time $(OPENROAD_RUN) flow/global_route.tcl > $(BUILD)/5_1_grt.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/5_1_grt.log; exit 1; }
 	@cat $(BUILD)/5_1_grt.txt $(BUILD)/5_1_grt.time
 
 # Detailed routing and fill
-route: $(BUILD)/5_route.odb
 $(BUILD)/5_route.odb: $(STAMPS)/route
 	$(TIME) -o $(BUILD)/5_route.time $(OPENROAD_RUN) flow/route.tcl > $(BUILD)/5_route.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/5_route.log; exit 1; }
@@ -266,6 +298,44 @@ define mode_figures
 		cat $(1)/$(2).$$mode.ss.txt $(1)/$(2).$$mode.ff.txt > $(1)/$(2).$$mode.txt; \
 	done
 endef
+
+# Functional patch of the routed base to the repaired RTL: the base's routed
+# netlist and the repaired RTL's synthesis are compared endpoint by endpoint
+# (eco/functional_patch.py, which proves the patched netlist equal to the
+# synthesis), and the edits are placed into the base's free sites
+# (eco/functional_patch.tcl) and routed with every other wire held. The
+# base's database is copied in as 5_2_base, against which the routing step
+# checks that no other wire moved.
+PATCH_LIBERTY = $(foreach vt,L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
+	OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,\
+	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)))
+PATCH_ENV = ECO_KIT=none ECO_START_STAGE=5_2_base
+
+$(STAMPS)/patch: $(BASE)/5_route.odb $(BUILD)/1_synth.v flow/setup.tcl flow/report.tcl flow/extract.tcl \
+		eco/netlist_dump.tcl eco/functional_patch.py eco/functional_patch.tcl eco/setup.tcl eco/place.tcl \
+		eco/route.tcl eco/held.tcl flow/eco_nets.tcl flow/eco_route.tcl FORCE
+	$(stamp)
+
+.PHONY: patch
+patch: $(BUILD)/5_2_patch.odb
+$(BUILD)/5_2_patch.odb: $(STAMPS)/patch
+	cp $(BASE)/5_route.odb $(BUILD)/5_2_base.odb
+	cp $(BASE)/scan_chains.txt $(BUILD)/scan_chains.txt
+	NETLIST_DB=$(BUILD)/5_2_base.odb NETLIST_DUMP=$(BUILD)/5_2_patch.base.dump $(OPENROAD_RUN) eco/netlist_dump.tcl \
+		> $(BUILD)/5_2_patch_dump.log 2>&1 || { tail -n 20 $(BUILD)/5_2_patch_dump.log; exit 1; }
+	NETLIST_VERILOG=$(BUILD)/1_synth.v NETLIST_DUMP=$(BUILD)/5_2_patch.synth.dump $(OPENROAD_RUN) eco/netlist_dump.tcl \
+		>> $(BUILD)/5_2_patch_dump.log 2>&1 || { tail -n 20 $(BUILD)/5_2_patch_dump.log; exit 1; }
+	$(TIME) -o $(BUILD)/5_2_patch_compute.time python3 eco/functional_patch.py $(BUILD)/5_2_patch.base.dump \
+		$(BUILD)/5_2_patch.synth.dump --liberty $(PATCH_LIBERTY) --out $(BUILD)/5_2_patch > $(BUILD)/5_2_patch_compute.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/5_2_patch_compute.log; exit 1; }
+	@grep -v '^functional_patch:   ' $(BUILD)/5_2_patch_compute.log | tail -n 6
+	$(PATCH_ENV) BUILD_DIR=$(BUILD) ECO_STAGE=5_2_patch $(OPENROAD_RUN) eco/functional_patch.tcl > $(BUILD)/5_2_patch.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/5_2_patch.log; exit 1; }
+	$(call held_route,$(BUILD),5_2_patch,$(PATCH_ENV))
+	EXTRACT_STAGE=5_2_patch $(OPENROAD_RUN) flow/extract.tcl > $(BUILD)/5_2_patch_extract.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/5_2_patch_extract.log; exit 1; }
+	@cat $(BUILD)/5_2_patch.txt $(BUILD)/5_2_patch.extracted.txt
+$(BUILD)/5_2_patch.spef: $(BUILD)/5_2_patch.odb ;
 
 # Repair on the extracted parasitics (flow/eco.tcl, with the kit-update
 # ECO's repair and placement), then routing of its changes with every other
@@ -428,7 +498,7 @@ export SIGNOFF_FLAGS
 signoff: final
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml --out $(SIGNOFF_OUT) -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(BUILD)/3_place.odb || status=1; \
+	$(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $(BASE)/3_place.odb || status=1; \
 	$(OPENROAD) -python -no_splash -exit scripts/check_targets.py $(BUILD)/6_final.odb || status=1; \
 	python3 scripts/check_scan.py $(BUILD)/6_final.v || status=1; \
 	python3 scripts/check_xprop.py $(BUILD)/6_final.v || status=1; \

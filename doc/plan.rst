@@ -671,6 +671,37 @@ it moves are written out too), and one that stops at a pin without an access poi
 routes the nets whose wires lie on that pin as well; after three failed attempts, and only
 then, every signal net is routed again, and the step prints why.
 
+The repairs as a functional patch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The frozen layout keeps route-08's floorplan, placement, clock tree and wires, which were laid
+out from the RTL before the repairs, and carries the repairs as a functional patch of its
+routed database. make lays that RTL out in ``build/grimma_tc_base``: it copies ``rtl/``, takes
+``eco/rtl_repairs.patch`` back out of the copy, and runs every stage from synthesis to
+detailed routing there. The repaired RTL is synthesized in ``build/grimma_tc``, and that
+netlist is the one that sign-off holds the layout to.
+
+The patch stage (``make patch``, ``eco/functional_patch.py``) compares the base's routed
+netlist with the repaired synthesis endpoint by endpoint. An endpoint is a register's D input,
+a clock gate's enable, a macro input or an output port. Registers, clock gates, macros and
+ports match by name, and each register, macro output and input port gets the same 16,384
+random patterns on both sides; the scan inputs and enables keep their stitching. Where an
+endpoint's function differs, the stage first looks for a routed net whose loads can move to a
+net with the new function, and makes the move that brings the endpoints nearest their new
+functions, counted in differing bits, for as long as one does. The endpoints still wrong then
+take the repaired netlist's gates. Each needed function that a routed net already carries is
+taken from that net (of several, the one driven nearest the loads), and the gates that no
+longer drive anything are removed. ABC's ``cec`` then proves the patched netlist equal to the
+repaired synthesis, with registers, clock gates and macros as cut points. A counterexample
+goes back into the patterns and the patch is made again, up to 40 times, after which the stage
+fails.
+
+``eco/functional_patch.tcl`` removes the dead gates first and puts each new cell on the free
+sites nearest the pins that it joins, in the fillers or in the sites of the removed cells, so
+no standing cell moves. Only the nets whose pins changed are routed, with every other wire
+held (Routing the changes), against the base's routed database. The eco stage then repairs
+the patched database on its extraction like any routed database.
+
 The kit update as applied
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 

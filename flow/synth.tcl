@@ -19,8 +19,10 @@ foreach file [concat $liberty_files $macro_libs] {
     yosys read_liberty -lib -overwrite $file
 }
 
-# Design; the simulation models of the macros stay out
-set sources [lsort [glob $root_dir/rtl/*.sv]]
+# Design; the simulation models of the macros stay out. RTL_DIR names the
+# frozen layout's base RTL (Makefile, BASE).
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "$root_dir/rtl"}]
+set sources [lsort [glob $rtl_dir/*.sv]]
 yosys read_slang -D SYNTHESIS --top $design {*}$sources
 yosys setattr -unset init
 yosys hierarchy -check -top $design

@@ -92,7 +92,7 @@ def box_of(shape):
 
 
 def main():
-    database = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build/grimma_tc/3_place.odb")
+    database = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "build/grimma_tc_base/3_place.odb")
     if not os.path.isfile(database):
         raise CheckError(f"no database at {database}")
 

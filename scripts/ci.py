@@ -8,7 +8,7 @@ from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
 CONFIG = "signoff/grimma_tc.toml"
-PLACED = "build/grimma_tc/3_place.odb"
+PLACED = "build/grimma_tc_base/3_place.odb"
 SYNTH = "build/grimma_tc/1_synth.v"
 
 # Function checks and the flow through placement run side by side
