@@ -39,6 +39,10 @@ SKEW_PS = 40.0
 CLOCK_TOLERANCE = 0.10
 CLOCK_TREE_STAGE = 4
 FINAL_STAGE = 6
+# Hold at FF on the final extraction, in each mode, keeps the margin for flat
+# timing at a top that the integration notes give (Hold margin for flat timing)
+HOLD_MARGIN_PS = 6.0
+MODES = ("func", "shift")
 PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
 
 INTERFACES = [
@@ -176,6 +180,70 @@ def clock_figures(database, corner, spef):
     return read_clock_reports(latency_path, skew_paths, registers_path)
 
 
+def read_hold_report(path):
+    """Worst hold slack and the endpoints under the margin, from a hold session's report."""
+    worst = None
+    endpoints = []
+    with open(path) as report:
+        for line in report:
+            fields = line.split()
+            try:
+                if len(fields) == 2 and fields[0] == "worst" and worst is None:
+                    worst = float(fields[1])
+                    continue
+                if len(fields) == 3 and fields[0] == "endpoint":
+                    endpoints.append((fields[1], float(fields[2])))
+                    continue
+            except ValueError:
+                pass
+            raise CheckError(f"unparsed line in {path}: {line.strip()}")
+    if worst is None:
+        raise CheckError(f"no worst hold slack in {path}")
+    # A session that timed no hold path reports an infinite slack
+    if abs(worst) > 1e6:
+        raise CheckError(f"{path} reports {worst} ps: no hold path was timed")
+    return worst, endpoints
+
+
+def hold_figures(database, mode, spef):
+    """Hold at FF in one mode, in an OpenROAD session of its own, timed as sign-off times it.
+
+    The FF views are read alone and the parasitics before the constraints, so
+    that the port budgets' reference register (at_mean_arrival) is chosen at
+    FF on the extraction.
+    """
+    report_path = os.path.join(WORK, f"hold_ff_{mode}.txt")
+    if os.path.exists(report_path):
+        os.remove(report_path)
+    script_path = os.path.join(WORK, f"hold_ff_{mode}.tcl")
+    with open(script_path, "w") as script:
+        script.write(f"""
+            source {{{os.path.join(ROOT, "flow/setup.tcl")}}}
+            read_db {{{database}}}
+            read_timing_views ff
+            set ::clock_tree_built 1
+            set_wire_parasitics
+            read_spef {{{spef}}}
+            read_sdc ${mode}_sdc
+            set report [open {{{report_path}.tmp}} w]
+            puts $report "worst [sta::time_sta_ui [sta::worst_slack_cmd min]]"
+            foreach path [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+                              -unique_paths_to_endpoint -slack_max {HOLD_MARGIN_PS} -sort_by_slack] {{
+                puts $report "endpoint [get_full_name [get_property $path endpoint]] [get_property $path slack]"
+            }}
+            close $report
+            file rename {{{report_path}.tmp}} {{{report_path}}}
+        """)
+    command = ["openroad", "-no_init", "-no_splash", "-exit", script_path]
+    try:
+        result = subprocess.run(command, capture_output=True, text=True, timeout=3600)
+    except subprocess.TimeoutExpired:
+        raise CheckError(f"hold at FF in {mode} timed out") from None
+    if result.returncode != 0 or not os.path.isfile(report_path):
+        raise CheckError(f"hold at FF in {mode} failed: {(result.stderr or result.stdout)[-400:]}")
+    return read_hold_report(report_path)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("database", nargs="?", default=os.path.join(BUILD, "6_final.odb"))
@@ -307,6 +375,25 @@ def main():
                     misses.append(f"clock {name} reaches its registers {mean:.1f} ps after the port on average at SS")
                 if spread > skew_limit:
                     misses.append(f"clock {name} has {spread:.1f} ps of skew at its registers at SS")
+
+    # Hold at FF, on the final extraction alone
+    print("Hold at FF")
+    if stage < FINAL_STAGE:
+        print(f"  not judged: stage {stage} has no final extraction (stage {FINAL_STAGE})")
+    else:
+        spef = f"{os.path.splitext(database)[0]}_ff.spef"
+        if not os.path.isfile(spef):
+            raise CheckError(f"no extracted parasitics at {spef} beside the final database")
+        for mode in MODES:
+            worst, endpoints = hold_figures(database, mode, spef)
+            verdict = "met" if worst >= HOLD_MARGIN_PS else "MISS"
+            figure(f"worst hold slack, {mode}, FF", f"{worst:+.1f} ps, {os.path.basename(spef)}",
+                   f"at least {HOLD_MARGIN_PS:.0f} ps: {verdict}")
+            for name, slack in endpoints:
+                figure(f"  {name}", f"{slack:+.1f} ps")
+            if worst < HOLD_MARGIN_PS:
+                misses.append(f"worst hold slack at FF in {mode} is {worst:+.1f} ps, under {HOLD_MARGIN_PS:.0f} ps "
+                              f"at {len(endpoints)} endpoint{'' if len(endpoints) == 1 else 's'}")
 
     if misses:
         for miss in misses:
