@@ -13,6 +13,7 @@
 # port path where sign-off read +10.3 ps.
 
 source [file join [file dirname [info script]] setup.tcl]
+source $eco_dir/repair.tcl
 set_thread_count $threads
 
 set stage $::env(FIGURES_STAGE)
@@ -66,4 +67,12 @@ if {$corner eq "ss"} {
     report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > $prefix.$mode.setup_ss.rpt
 } else {
     report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 1 > $prefix.$mode.hold_ff.rpt
+
+    # Endpoints under the repair's 7 ps of hold, as this mode reads them
+    # here, for the eco stages' rounds
+    set short [open $prefix.$mode.hold_short.txt w]
+    dict for {pin_name entry} [eco_repair::hold_endpoints 7] {
+        puts $short [format "%s %s %.3f" $mode $pin_name [lindex $entry 0]]
+    }
+    close $short
 }

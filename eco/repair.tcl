@@ -301,6 +301,35 @@ proc eco_repair::hold_endpoints {target_ps} {
     return $found
 }
 
+# Endpoints under the hold target in the judgement of a routed round, from
+# its list (MODE PIN SLACK a line, eco/figures.tcl), as {pin slack ...} with
+# the lower slack of the two modes
+proc eco_repair::read_judged {path} {
+    set judged {}
+    set file [open $path]
+    set number 0
+    foreach line [split [read $file] \n] {
+        incr number
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        # Split at white space: a Tcl list would take the backslashes out of
+        # an escaped name
+        set fields [regexp -all -inline {\S+} $line]
+        if {[llength $fields] != 3 || [lindex $fields 0] ni {func shift}
+            || ![string is double -strict [lindex $fields 2]]} {
+            close $file
+            error "$path:$number: unparsed line: $line"
+        }
+        lassign $fields mode pin_name slack
+        if {![dict exists $judged $pin_name] || $slack < [dict get $judged $pin_name]} {
+            dict set judged $pin_name $slack
+        }
+    }
+    close $file
+    return $judged
+}
+
 # Each endpoint with hold slack under target_ps gets a delay cell in front
 # of it (insert_buffer on its pin alone), on the free sites nearest the
 # endpoint's cell: the smallest of delay_cells that brings its hold to the
@@ -309,18 +338,46 @@ proc eco_repair::hold_endpoints {target_ps} {
 # right, and gives back the sites if setup needs a smaller one. Endpoints
 # are taken worst first and found again after each, since one cell can
 # serve several paths. Returns the report lines.
-proc eco_repair::hold_delay {block placed target_ps setup_floor_ps delay_cells} {
+#
+# judged gives the hold slack of endpoints as each mode's own session read
+# it on the routed round before ({pin slack ...}, read_judged). Where that
+# is lower than this session's reading (a shift-mode path, or a port path
+# whose reference register moved), the pin's target is raised by the
+# difference, so that the mode's reading reaches target_ps.
+proc eco_repair::hold_delay {block placed target_ps setup_floor_ps delay_cells {judged {}}} {
     variable hold_index
     set db [ord::get_db]
     set dbu [$block getDbUnitsPerMicron]
     set lines {}
     set tried {}
     set ports 0
+    set raised {}
+    dict for {pin_name slack} $judged {
+        if {[string first / $pin_name] < 0} {
+            continue
+        }
+        set session [pin_slack $pin_name min]
+        if {![string is double -strict $session] || $session > 1e6} {
+            continue
+        }
+        set difference [expr {$session - $slack}]
+        if {$difference > 0.01} {
+            dict set raised $pin_name $difference
+        }
+    }
+    set search_ps $target_ps
+    dict for {pin_name difference} $raised {
+        set search_ps [expr {max($search_ps, $target_ps + $difference)}]
+    }
     while 1 {
         set next ""
-        dict for {pin_name entry} [hold_endpoints $target_ps] {
+        dict for {pin_name entry} [hold_endpoints $search_ps] {
             lassign $entry slack kind
             if {[dict exists $tried $pin_name]} {
+                continue
+            }
+            set difference [expr {[dict exists $raised $pin_name] ? [dict get $raised $pin_name] : 0.0}]
+            if {$slack >= $target_ps + $difference} {
                 continue
             }
             if {$kind eq "port"} {
@@ -331,6 +388,7 @@ proc eco_repair::hold_delay {block placed target_ps setup_floor_ps delay_cells} 
             }
             set next $pin_name
             set before $slack
+            set pin_target [expr {$target_ps + $difference}]
             break
         }
         if {$next eq ""} {
@@ -356,7 +414,7 @@ proc eco_repair::hold_delay {block placed target_ps setup_floor_ps delay_cells} 
         set hold [pin_slack $next min]
         set setup [pin_slack $next max]
         foreach cell [lrange $delay_cells 1 end] {
-            if {$hold >= $target_ps || $setup < $setup_floor} {
+            if {$hold >= $pin_target || $setup < $setup_floor} {
                 break
             }
             set master [$db findMaster $cell]
@@ -375,8 +433,12 @@ proc eco_repair::hold_delay {block placed target_ps setup_floor_ps delay_cells} 
             set hold $new_hold
             set setup $new_setup
         }
-        lappend lines [format "ECO hold %-48s %+6.1f -> %+6.1f ps (setup %+6.1f -> %+6.1f), %-18s %s, %.2f um away" \
+        set line [format "ECO hold %-48s %+6.1f -> %+6.1f ps (setup %+6.1f -> %+6.1f), %-18s %s, %.2f um away" \
             $next $before $hold $setup_before $setup [$inst getName] $chosen $distance]
+        if {$pin_target > $target_ps} {
+            append line [format ", target %.2f ps (a mode read %.2f ps less)" $pin_target [expr {$pin_target - $target_ps}]]
+        }
+        lappend lines $line
     }
     return $lines
 }
