@@ -122,7 +122,9 @@ $(STAMPS)/route: $(BUILD)/5_1_grt.odb flow/setup.tcl flow/report.tcl flow/route.
 $(STAMPS)/route_extract: $(BUILD)/5_route.odb flow/setup.tcl flow/report.tcl flow/extract.tcl $(SDC) FORCE
 	$(stamp)
 
-$(STAMPS)/eco: $(BUILD)/5_route.odb $(BUILD)/5_route.spef flow/setup.tcl flow/report.tcl flow/eco.tcl flow/eco_nets.tcl \
+# The routed database and extraction that the eco stage starts from
+ECO_STAGE_START ?= 5_route
+$(STAMPS)/eco: $(BUILD)/$(ECO_STAGE_START).odb $(BUILD)/$(ECO_STAGE_START).spef flow/setup.tcl flow/report.tcl flow/eco.tcl flow/eco_nets.tcl \
 		flow/eco_repair.tcl flow/eco_route.tcl flow/extract.tcl eco/setup.tcl eco/place.tcl eco/repair.tcl eco/route.tcl eco/held.tcl \
 		eco/figures.tcl $(SDC) FORCE
 	$(stamp)
@@ -267,21 +269,70 @@ define mode_figures
 	done
 endef
 
+# Rounds of an eco stage. Each round repairs the routed database that the
+# round before left (the first, the stage's start), routes its changes with
+# every other wire held, extracts them, and lists the endpoints that each
+# mode reads under the repair's 7 ps of hold at FF (eco/figures.tcl). The
+# wires routed in a round can take back the hold that its delay cells gave:
+# in route-10, op_pc nets routed again beside u_lookup.op_fields_held[37]
+# left it at +5.9 ps. While any endpoint is listed, another round repairs
+# the last one's routed database, up to ECO_ROUNDS rounds in all. The stage
+# fails, listing them, if any endpoint is still under ECO_HOLD_FLOOR_PS
+# after the last round, and prints those left between that and 7 ps. Its
+# database and extraction are the last round's, under the stage's name.
+# Each round is a make of its own (the round target), with ROUND, ROUND_START
+# and ROUND_SHORT (the list of the round before) set.
+# $(call eco_rounds,build folder,stage,start stage,round target)
+ECO_ROUNDS := 1 2 3
+ECO_HOLD_FLOOR_PS := 6
+ECO_ROUND_MAKE = $(MAKE) --no-print-directory
+define eco_rounds
+	@rm -f $(1)/$(2).* $(1)/$(2)_*
+	@start=$(3); short=; for round in $(ECO_ROUNDS); do \
+		echo "eco rounds: round $$round of $(2), from $$start"; \
+		$(ECO_ROUND_MAKE) $(4) ROUND=$(2)_$$round ROUND_START=$$start ROUND_SHORT=$$short || exit 1; \
+		short=$(1)/$(2)_$$round.hold_short.txt; \
+		printf "round %s from %s: %d delay cells; hold at FF after its routing %s ps (func), %s ps (shift); %d endpoints under 7 ps\n" \
+			$$round $$start $$(grep -c '^ECO hold .* -> ' $(1)/$(2)_$$round.repair.txt) \
+			$$(awk '/worst hold slack ff/ { print $$(NF - 1) }' $(1)/$(2)_$$round.func.ff.txt) \
+			$$(awk '/worst hold slack ff/ { print $$(NF - 1) }' $(1)/$(2)_$$round.shift.ff.txt) \
+			$$(grep -c . $$short) >> $(1)/$(2).rounds.txt; \
+		start=$(2)_$$round; \
+		grep -q . $$short || break; \
+	done; \
+	cat $(1)/$(2).rounds.txt; \
+	awk -v floor=$(ECO_HOLD_FLOOR_PS) '{ \
+		if ($$3 < floor) { under = 1; print "eco rounds: " $$1 " " $$2 " " $$3 " ps of hold at FF, under " floor " ps" } \
+		else { print "eco rounds: " $$1 " " $$2 " " $$3 " ps of hold at FF, left between " floor " and 7 ps" } \
+		} END { exit under }' $$short \
+		|| { echo "eco rounds: $(2) fails: hold at FF is under $(ECO_HOLD_FLOOR_PS) ps after round $${start##*_}"; exit 1; }; \
+	cp $(1)/$$start.spef $(1)/$(2).spef; \
+	cp $(1)/$$start.odb $(1)/$(2).odb.tmp; \
+	mv $(1)/$(2).odb.tmp $(1)/$(2).odb; \
+	echo "eco rounds: $(2) is $$start"
+endef
+
 # Repair on the extracted parasitics (flow/eco.tcl, with the kit-update
 # ECO's repair and placement), then routing of its changes with every other
-# wire held, and a fresh extraction with the figures of each mode and corner.
-FROZEN_ECO_ENV = ECO_KIT=none ECO_START_STAGE=5_route
+# wire held, and a fresh extraction with the figures of each mode and
+# corner, in rounds (eco_rounds)
+FROZEN_ECO_ENV = ECO_KIT=none
 eco: $(BUILD)/5_3_eco.odb
 $(BUILD)/5_3_eco.odb: $(STAMPS)/eco
-	@rm -f $(BUILD)/5_3_eco.swaps $(BUILD)/5_3_eco.full $(BUILD)/5_3_eco_full.log $(BUILD)/5_3_eco_full.time
-	$(TIME) -o $(BUILD)/5_3_eco.time $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/5_3_eco.log 2>&1 \
-		|| { tail -n 20 $(BUILD)/5_3_eco.log; exit 1; }
-	@grep -h '^ECO \(before\|electrical\|cells\|nets\|setup\|hold_\|electrical\)' $(BUILD)/5_3_eco.log; cat $(BUILD)/5_3_eco.time
-	$(call held_route,$(BUILD),5_3_eco,$(FROZEN_ECO_ENV))
-	EXTRACT_STAGE=5_3_eco $(OPENROAD_RUN) flow/extract.tcl > $(BUILD)/5_3_eco_extract.log 2>&1 \
-		|| { tail -n 20 $(BUILD)/5_3_eco_extract.log; exit 1; }
-	$(call mode_figures,$(BUILD),5_3_eco,$(FROZEN_ECO_ENV))
-	@cat $(BUILD)/5_3_eco.extracted.txt $(BUILD)/5_3_eco.func.txt $(BUILD)/5_3_eco.shift.txt
+	$(call eco_rounds,$(BUILD),5_3_eco,$(ECO_STAGE_START),eco-round)
+
+.PHONY: eco-round
+eco-round:
+	$(FROZEN_ECO_ENV) ECO_START_STAGE=$(ROUND_START) ECO_STAGE=$(ROUND) ECO_HOLD_SHORT=$(ROUND_SHORT) \
+		$(TIME) -o $(BUILD)/$(ROUND).time $(OPENROAD_RUN) flow/eco.tcl > $(BUILD)/$(ROUND).log 2>&1 \
+		|| { tail -n 20 $(BUILD)/$(ROUND).log; exit 1; }
+	@grep -h '^ECO \(before\|electrical\|cells\|nets\|setup\|hold\)' $(BUILD)/$(ROUND).log; cat $(BUILD)/$(ROUND).time
+	$(call held_route,$(BUILD),$(ROUND),$(FROZEN_ECO_ENV) ECO_START_STAGE=$(ROUND_START))
+	EXTRACT_STAGE=$(ROUND) $(OPENROAD_RUN) flow/extract.tcl > $(BUILD)/$(ROUND)_extract.log 2>&1 \
+		|| { tail -n 20 $(BUILD)/$(ROUND)_extract.log; exit 1; }
+	$(call mode_figures,$(BUILD),$(ROUND),$(FROZEN_ECO_ENV))
+	@cat $(BUILD)/$(ROUND).extracted.txt $(BUILD)/$(ROUND).func.txt $(BUILD)/$(ROUND).shift.txt
+	@cat $(BUILD)/$(ROUND).func.hold_short.txt $(BUILD)/$(ROUND).shift.hold_short.txt > $(BUILD)/$(ROUND).hold_short.txt
 
 # Final database, DEF, netlist and picture, then the final extraction. ASAP7
 # has one set of extraction rules, so the SS and FF parasitics are the same

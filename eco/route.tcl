@@ -14,8 +14,9 @@
 #   database, the freed sites are filled, and the router's checker runs
 #   around every routed net; a violation with a held net lists that net in
 #   STAGE.in_way for the next attempt, and the step fails. Otherwise the
-#   wires are compared with the frozen database's net by net (only listed
-#   nets may differ) and the routed ECO is written.
+#   wires are compared with the start database's (ECO_START_STAGE: the
+#   frozen database, or the round before) net by net (only listed nets may
+#   differ) and the routed ECO is written.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $eco_dir/held.tcl
@@ -276,7 +277,7 @@ switch -- $step {
         }
         step_done "check"
 
-        # Wires against the frozen database, net by net
+        # Wires against the start database, net by net
         set frozen_db [odb::dbDatabase_create]
         odb::read_db $frozen_db $build_dir/$start_stage.odb
         set frozen_block [[$frozen_db getChip] getBlock]

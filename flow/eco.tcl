@@ -14,8 +14,14 @@
 # - setup: threshold swaps alone.
 # No standing cell moves, and only the fillers under new or grown cells are
 # taken out. The database keeps every standing wire; the nets of new and
-# resized cells are listed (5_3_eco.nets) for the routing step
+# resized cells are listed (STAGE.nets) for the routing step
 # (eco/route.tcl), which routes them with every other wire held.
+#
+# The stage runs in rounds (eco_rounds in the Makefile). ECO_START_STAGE
+# names the routed database and extraction that a round starts from (the
+# first, 5_route by default; later ones, the round before), and ECO_STAGE
+# the round. ECO_HOLD_SHORT lists the endpoints that each mode read under
+# the hold target on the start's extraction.
 
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/report.tcl
@@ -25,13 +31,15 @@ source $flow_dir/eco_repair.tcl
 set_thread_count $threads
 set start [clock seconds]
 
-read_db $build_dir/5_route.odb
+set start_stage [expr {[info exists ::env(ECO_START_STAGE)] ? $::env(ECO_START_STAGE) : "5_route"}]
+set stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "5_3_eco"}]
+read_db $build_dir/$start_stage.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 read_timing_views {ss ff}
 set ::clock_tree_built 1
 set_wire_parasitics
-set prefix $build_dir/5_3_eco
+set prefix $build_dir/$stage
 
 # Parasitics of the routed wires, extracted in a session of their own, and
 # then the constraints, so that the port budgets' reference pin
@@ -39,7 +47,7 @@ set prefix $build_dir/5_3_eco
 # other way round, the reference was chosen on the placement estimates, and
 # port paths read up to 6 ps apart from sign-off's at FF (eco-03).
 foreach corner {ss ff} {
-    read_spef -corner $corner $build_dir/5_route.spef
+    read_spef -corner $corner $build_dir/$start_stage.spef
 }
 read_sdc $func_sdc
 step_done "parasitics"
@@ -118,7 +126,11 @@ set buffer_lines [eco_repair::buffer_electrical $block $placed $buffer_cells]
 puts [join $buffer_lines \n]
 step_done "buffers"
 
-set hold_lines [eco_repair::hold_delay $block $placed $hold_margin_ps $setup_margin_ps $delay_cells]
+set judged {}
+if {[info exists ::env(ECO_HOLD_SHORT)] && $::env(ECO_HOLD_SHORT) ne ""} {
+    set judged [eco_repair::read_judged $::env(ECO_HOLD_SHORT)]
+}
+set hold_lines [eco_repair::hold_delay $block $placed $hold_margin_ps $setup_margin_ps $delay_cells $judged]
 puts [join $hold_lines \n]
 step_done "hold"
 
