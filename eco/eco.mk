@@ -34,11 +34,8 @@ $(ECO_STAMPS)/start: $(ECO_START) $(ECO_KIT) $(ECO_SCRIPTS) eco/extract.tcl eco/
 	$(eco_stamp)
 
 $(ECO_STAMPS)/repair: $(ECO_BUILD)/7_0_start.odb $(ECO_BUILD)/7_0_start.spef $(ECO_KIT) $(ECO_SCRIPTS) \
-		eco/eco.tcl eco/place.tcl eco/repair.tcl flow/eco_repair.tcl $(ECO_SDC) FORCE
-	$(eco_stamp)
-
-$(ECO_STAMPS)/route: $(ECO_BUILD)/7_1_eco_repaired.odb $(ECO_BUILD)/7_0_start.odb $(ECO_KIT) $(ECO_SCRIPTS) \
-		eco/route.tcl eco/held.tcl flow/eco_nets.tcl flow/eco_route.tcl FORCE
+		eco/eco.tcl eco/place.tcl eco/repair.tcl flow/eco_repair.tcl eco/route.tcl eco/held.tcl flow/eco_nets.tcl \
+		flow/eco_route.tcl eco/extract.tcl eco/figures.tcl $(ECO_SDC) FORCE
 	$(eco_stamp)
 
 $(ECO_STAMPS)/touchup: $(ECO_BUILD)/7_1_eco.odb $(ECO_KIT) $(ECO_SCRIPTS) eco/touchup.tcl eco/extract.tcl \
@@ -57,19 +54,27 @@ $(ECO_BUILD)/7_0_start.figures.txt: $(ECO_STAMPS)/start
 	@cat $@
 $(ECO_BUILD)/7_0_start.odb $(ECO_BUILD)/7_0_start.spef: $(ECO_BUILD)/7_0_start.figures.txt ;
 
-# Swaps and repair, moving no standing cell (eco/eco.tcl)
-$(ECO_BUILD)/7_1_eco_repaired.odb: $(ECO_STAMPS)/repair
-	@rm -f $(ECO_BUILD)/7_1_eco.swaps $(ECO_BUILD)/7_1_eco.full
-	$(ECO_ENV) $(TIME) -o $(ECO_BUILD)/7_1_eco.time $(OPENROAD_RUN) eco/eco.tcl > $(ECO_BUILD)/7_1_eco.log 2>&1 \
-		|| { tail -n 20 $(ECO_BUILD)/7_1_eco.log; exit 1; }
-	@cat $(ECO_BUILD)/7_1_eco.repair.txt $(ECO_BUILD)/7_1_eco.time
-	python3 eco/compare_footprints.py $(KIT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-		$(KIT_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --cells $$(cat $(ECO_BUILD)/7_1_eco.swapped_cells)
+# Swaps and repair, moving no standing cell (eco/eco.tcl), routing of the
+# changed nets with every other wire held (held_route in the Makefile,
+# eco/route.tcl) and the figures on a fresh extraction, in rounds as in the
+# frozen flow's eco stage (eco_rounds in the Makefile). The rounds after the
+# first find no banned instance, and may swap no threshold.
+$(ECO_BUILD)/7_1_eco.odb: $(ECO_STAMPS)/repair
+	$(call eco_rounds,$(ECO_BUILD),7_1_eco,7_0_start,kit-eco-round)
 
-# Routing of the changed nets with every other wire held (held_route in the
-# Makefile, eco/route.tcl), as in the frozen flow's eco stage
-$(ECO_BUILD)/7_1_eco.odb: $(ECO_STAMPS)/route
-	$(call held_route,$(ECO_BUILD),7_1_eco,$(ECO_ENV))
+.PHONY: kit-eco-round
+kit-eco-round:
+	$(ECO_ENV) ECO_START_STAGE=$(ROUND_START) ECO_STAGE=$(ROUND) ECO_HOLD_SHORT=$(ROUND_SHORT) \
+		$(TIME) -o $(ECO_BUILD)/$(ROUND).time $(OPENROAD_RUN) eco/eco.tcl > $(ECO_BUILD)/$(ROUND).log 2>&1 \
+		|| { tail -n 20 $(ECO_BUILD)/$(ROUND).log; exit 1; }
+	@cat $(ECO_BUILD)/$(ROUND).repair.txt $(ECO_BUILD)/$(ROUND).time
+	if grep -q . $(ECO_BUILD)/$(ROUND).swapped_cells; then \
+		python3 eco/compare_footprints.py $(KIT_PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+			$(KIT_PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef --cells $$(cat $(ECO_BUILD)/$(ROUND).swapped_cells); \
+	fi
+	$(call held_route,$(ECO_BUILD),$(ROUND),$(ECO_ENV) ECO_START_STAGE=$(ROUND_START))
+	$(call eco_figures,$(ROUND))
+	@cat $(ECO_BUILD)/$(ROUND).func.hold_short.txt $(ECO_BUILD)/$(ROUND).shift.hold_short.txt > $(ECO_BUILD)/$(ROUND).hold_short.txt
 
 # Threshold round on the routed ECO (eco/touchup.tcl): its extraction with
 # the updated rules, threshold swaps alone for what the routing moved, and

@@ -206,7 +206,13 @@ set buffer_lines [eco_repair::buffer_electrical $block $placed $buffer_cells]
 puts [join $buffer_lines \n]
 step_done "buffers"
 
-set hold_lines [eco_repair::hold_delay $block $placed $hold_margin_ps $setup_margin_ps $delay_cells]
+# A later round also takes the endpoints that either mode read under the
+# target after the last round's routing (eco/figures.tcl)
+set judged {}
+if {[info exists ::env(ECO_HOLD_SHORT)] && $::env(ECO_HOLD_SHORT) ne ""} {
+    set judged [eco_repair::read_judged $::env(ECO_HOLD_SHORT)]
+}
+set hold_lines [eco_repair::hold_delay $block $placed $hold_margin_ps $setup_margin_ps $delay_cells $judged]
 puts [join $hold_lines \n]
 step_done "hold"
 

@@ -24,9 +24,11 @@ if {[info exists ::env(ECO_THREADS)]} {
 }
 file mkdir $build_dir
 
-# Stages: the frozen database as it stands, the repair, and the final views
+# Stages: the frozen database as it stands, the repair, and the final views.
+# The repair runs in rounds (eco_rounds in the Makefile), each named by
+# ECO_STAGE and starting from ECO_START_STAGE, the round before.
 set start_stage [expr {[info exists ::env(ECO_START_STAGE)] ? $::env(ECO_START_STAGE) : "7_0_start"}]
-set eco_stage 7_1_eco
+set eco_stage [expr {[info exists ::env(ECO_STAGE)] ? $::env(ECO_STAGE) : "7_1_eco"}]
 set final_stage 6_final
 
 # Constraints of each mode
