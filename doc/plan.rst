@@ -617,6 +617,21 @@ every signal net routed again, and the reason is printed. A fresh extraction giv
 stage's figures, each mode and corner in a session of its own, as sign-off times them. The
 final database, GDS and sign-off come from that stage.
 
+The wires that the routing step draws can take back part of the hold that the delay cells
+gave. In route-10 the ``op_pc`` nets routed again beside ``u_lookup.op_fields_held[37]`` left
+it at +5.9 ps at FF, under the 6 ps that the integration notes keep for flat timing. The stage
+therefore runs in up to three rounds. After each round's extraction, the figures of each mode
+at FF list every endpoint under 7 ps, and while any is listed, the next round repairs the
+routed database that the last one left, on its extraction, with the same rules, and routes and
+extracts its changes in the same way. Where a mode reads an endpoint lower than the repair's
+session does (a shift path, or a port path whose reference register moved), that endpoint's
+target is raised by the difference. The stage fails, listing the endpoints, if any is still
+under 6 ps after the last round, and it prints those left between 6 and 7 ps. Each round keeps
+its own files (``5_3_eco_1`` to ``5_3_eco_3``), and the stage's database and extraction
+(``5_3_eco.odb`` and ``.spef``) are the last round's. The stage starts from ``5_route`` unless
+``ECO_STAGE_START`` names another routed database with its extraction. The kit-update ECO
+repairs and routes in the same rounds.
+
 
 Kit-update ECO
 --------------

@@ -69,7 +69,10 @@ count takes every standard cell but taps, fill and decaps. The statement of work
 45,000 cells, and one fetch queue entry moves the count by only about 1%, so a count within 10%
 is taken as met. Insertion is the mean clock arrival at the registers at SS, and skew the spread
 of those arrivals. Both are held to 10% over the plan's 300 ps and 40 ps. Before the clock tree
-stage the clock figures are reported as not judged.
+stage the clock figures are reported as not judged. On a final database the check also times
+hold at FF on its final extraction, each mode in a session of its own with the FF views alone
+and the parasitics read before the constraints, as sign-off does, and misses a worst slack
+under the 6 ps that the integration notes keep for flat timing (Hold margin for flat timing).
 
 =================================  ===================  ====================  ==============
 target                             ``3_scan.odb``       ``4_cts.odb``         limit
@@ -100,6 +103,11 @@ input                                                    result
 =======================================================  =============================================
 ``3_scan.odb`` with every third LVT logic cell in SLVT   ``MISS SLVT holds 33.3% of the cells, above 25%``
 ``3_scan.odb`` with one M8 wire on ``scan_out[0]``       ``MISS net scan_out[0] is routed on M8``
+route-10's ``6_final.odb``, hold +5.9 ps in func         ``MISS worst hold slack at FF in func is
+                                                         +5.9 ps, under 6 ps at 1 endpoint``
+route-10's ``6_final.odb`` without its FF extraction     ``cannot run: no extracted parasitics at
+                                                         ...``, exit 2
+a hold report with a line of another form                ``cannot run: unparsed line in ...``, exit 2
 no database                                              ``cannot run: no database at ...``, exit 2
 =======================================================  =============================================
 
