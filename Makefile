@@ -319,8 +319,12 @@ $(STAMPS)/patch: $(BASE)/5_route.odb $(BUILD)/1_synth.v flow/setup.tcl flow/repo
 		eco/route.tcl eco/held.tcl flow/eco_nets.tcl flow/eco_route.tcl FORCE
 	$(stamp)
 
+# The patch routes about a hundred nets, four times the eco stage's, and
+# each attempt shows the router the held nets that the last one found in
+# its way, so it gets more attempts before the fallback
 .PHONY: patch
 patch: $(BUILD)/5_2_patch.odb
+$(BUILD)/5_2_patch.odb: ECO_HELD_ATTEMPTS := 1 2 3 4 5 6
 $(BUILD)/5_2_patch.odb: $(STAMPS)/patch
 	cp $(BASE)/5_route.odb $(BUILD)/5_2_base.odb
 	cp $(BASE)/scan_chains.txt $(BUILD)/scan_chains.txt
