@@ -3,8 +3,7 @@
 # The dead logic goes first, so that its sites can take the new cells. A new
 # cell goes on the free sites nearest the pins that it joins, as the eco
 # stage places its cells, and no standing cell moves. Every net whose pins
-# changed is listed (STAGE.nets) for the routing step (eco/route.tcl), which
-# routes those nets with every other wire held.
+# changed is listed (STAGE.nets) for the routing.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source $flow_dir/report.tcl
@@ -12,10 +11,11 @@ source $root_dir/eco/place.tcl
 set_thread_count $threads
 set start [clock seconds]
 
+# The routing step (eco/patch_route.tcl) sources this file in its session,
+# on the base's database, between the start and the end of an incremental
+# global route, so that the global router sees the edits
 set stage $::env(ECO_STAGE)
-set start_stage $::env(ECO_START_STAGE)
 set prefix $build_dir/$stage
-read_db $build_dir/$start_stage.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
 eco_place::init $block
@@ -214,5 +214,4 @@ puts [exec cat $prefix.txt]
 set nets_file [open $prefix.nets w]
 puts $nets_file [join [lsort [dict keys $route]] \n]
 close $nets_file
-write_stage_db ${prefix}_repaired
-step_done "written"
+step_done "patch"
