@@ -713,9 +713,16 @@ fails.
 
 ``eco/functional_patch.tcl`` removes the dead gates first and puts each new cell on the free
 sites nearest the pins that it joins, in the fillers or in the sites of the removed cells, so
-no standing cell moves. Only the nets whose pins changed are routed, with every other wire
-held (Routing the changes), against the base's routed database. The eco stage then repairs
-the patched database on its extraction like any routed database.
+no standing cell moves. ``eco/patch_route.tcl`` makes these edits inside an incremental global
+route on the base's database, so that only the nets whose pins changed get new global routes,
+and clears the guides of every other net before detailed routing. The router then routes the
+patch's nets over the standing wires and sees every rule against them, which the held-route
+step's scratch session does not (Routing the changes): for the patch's 96 nets its checker
+found 36 held nets in the way, and further attempts did not clear them. A pin that the router
+leaves without an access point (DRT-1231) has its net and the nets within a micron of it routed
+again in the next attempt. Every net's wires are compared with the base's, and the nets that
+the router moved besides the patch's are counted. The eco stage then repairs the patched
+database on its extraction like any routed database.
 
 The kit update as applied
 ~~~~~~~~~~~~~~~~~~~~~~~~~
