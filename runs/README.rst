@@ -127,3 +127,6 @@ Records:
   against eco-06.
 - release-1.2.rst: route-10 and eco-07 rebuilt byte for byte from a clean checkout at commit
   a872459, and the release runs of both.
+- route-11-patch.rst: route-08's layout rebuilt as the base, the repairs as a functional patch
+  proved equal to the repaired synthesis, and the patch's routing, which the held-route step
+  could not finish and which is routed over the standing wires.
