@@ -70,5 +70,28 @@ The patch is therefore routed over the standing wires (``eco/patch_route.tcl``):
 made inside an incremental global route on the base's database, only the patch's nets keep
 guides, and the detailed router sees every rule against the other wires. Its first attempt
 stopped ten minutes in at a pin without an access point (DRT-1231) on a scan enable,
-``u_fetch_queue.g_entry[3].entry[153]_reg/SE``, as such ECOs can; the second routes that net
-and the 83 nets within a micron of the pin again as well, 180 nets in all.
+``u_fetch_queue.g_entry[3].entry[153]_reg/SE``, as such ECOs can. The second routed that net
+and the 83 nets within a micron of the pin again as well, 180 nets in all. Its first pass over
+the block left 1,523 violations and its second 484, each pass taking about 25 minutes, and it
+stopped in the third at another pin without access, the scan input
+``u_generation.g_group[23].group_generation[21]_reg/SI`` (3,845 s, 25.6 GB). A third attempt,
+with 273 nets (175 around the two pins), was started at the end of this work::
+
+    patch route: 180 nets to route, 83 of them around blocked pins
+    [INFO DRT-0199]   Number of violations = 1523.
+    [INFO DRT-0199]   Number of violations = 484.
+    [ERROR DRT-1231] Pin u_generation.g_group\[23\].group_generation\[21\]_reg/SI does not have access point
+
+These attempts ran by hand in a folder of their own, with the committed scripts and the
+Makefile's order of attempts, so that make repeats them.
+
+What was not done
+-----------------
+
+route-11 has no routed patch yet, so its eco stage, final views, sign-off, kit-update ECO,
+check_targets figures and hand-off views have not run, and the README keeps release 1.2 as the
+signed-off design. Whether the detailed router, routing a hundred to three hundred nets over the
+standing wires, moves any other wire or clock net was not seen, since no attempt finished; the
+routing step counts such nets against the base when it does. The eco stage's rounds and the new
+hold check of check_targets were run on route-10's databases only (two rounds, hold at FF from
++5.9 to +7.1 ps in func on the final extraction), not on route-11.
