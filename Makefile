@@ -306,18 +306,16 @@ endef
 # netlist and the repaired RTL's synthesis are compared endpoint by endpoint
 # (eco/functional_patch.py, which proves the patched netlist equal to the
 # synthesis), and the edits are placed into the base's free sites
-# (eco/functional_patch.tcl) and routed over the standing wires
-# (eco/patch_route.tcl). The base's database is copied in as 5_2_base, and
-# the routing step compares every net's wires with it.
+# (eco/functional_patch.tcl); the block is then routed again in detail on the
+# base's guides (eco/patch_route.tcl). The base's database is copied in as
+# 5_2_base, and the routing step compares every net's wires with it.
 PATCH_LIBERTY = $(foreach vt,L SL,$(foreach group,AO_$(vt)VT_SS_nldm_211120.lib.gz INVBUF_$(vt)VT_SS_nldm_220122.lib.gz \
 	OA_$(vt)VT_SS_nldm_211120.lib.gz SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz SEQ_$(vt)VT_SS_nldm_220123.lib,\
 	$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)))
 
-PATCH_ATTEMPTS := 1 2 3 4
-
 $(STAMPS)/patch: $(BASE)/5_route.odb $(BUILD)/1_synth.v flow/setup.tcl flow/report.tcl flow/extract.tcl \
 		eco/netlist_dump.tcl eco/functional_patch.py eco/functional_patch.tcl eco/patch_route.tcl eco/place.tcl \
-		eco/held.tcl flow/eco_nets.tcl FORCE
+		eco/held.tcl FORCE
 	$(stamp)
 
 .PHONY: patch
@@ -333,16 +331,9 @@ $(BUILD)/5_2_patch.odb: $(STAMPS)/patch
 		$(BUILD)/5_2_patch.synth.dump --liberty $(PATCH_LIBERTY) --out $(BUILD)/5_2_patch > $(BUILD)/5_2_patch_compute.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/5_2_patch_compute.log; exit 1; }
 	@grep -v '^functional_patch:   ' $(BUILD)/5_2_patch_compute.log | tail -n 6
-	@rm -f $(BUILD)/5_2_patch.blocked
-	@routed=0; for attempt in $(PATCH_ATTEMPTS); do \
-		log=$(BUILD)/5_2_patch_$$attempt; \
-		if BUILD_DIR=$(BUILD) ECO_STAGE=5_2_patch ECO_START_STAGE=5_2_base $(TIME) -o $$log.time \
-			$(OPENROAD_RUN) eco/patch_route.tcl > $$log.log 2>&1; then routed=1; cat $$log.time; break; fi; \
-		pin=$$(grep 'DRT-1231' $$log.log | grep -o '[^ ]*/[^ ().]*' | head -n 1); \
-		[ -n "$$pin" ] || { tail -n 20 $$log.log; exit 1; }; \
-		echo "patch route: attempt $$attempt stopped at $$pin without an access point (DRT-1231)"; \
-		echo "$$pin" >> $(BUILD)/5_2_patch.blocked; \
-	done; [ $$routed = 1 ] || { echo "patch route: no attempt routed the patch"; exit 1; }
+	BUILD_DIR=$(BUILD) ECO_STAGE=5_2_patch ECO_START_STAGE=5_2_base $(TIME) -o $(BUILD)/5_2_patch.time \
+		$(OPENROAD_RUN) eco/patch_route.tcl > $(BUILD)/5_2_patch.log 2>&1 || { tail -n 20 $(BUILD)/5_2_patch.log; exit 1; }
+	@cat $(BUILD)/5_2_patch.time
 	@cat $(BUILD)/5_2_patch.txt $(BUILD)/5_2_patch.route.txt
 	EXTRACT_STAGE=5_2_patch $(OPENROAD_RUN) flow/extract.tcl > $(BUILD)/5_2_patch_extract.log 2>&1 \
 		|| { tail -n 20 $(BUILD)/5_2_patch_extract.log; exit 1; }

@@ -1,15 +1,15 @@
-# The functional patch on the routed base, routed over the standing wires
+# The functional patch on the routed base, routed again in detail on the
+# base's guides
 #
-# The held-route step (eco/route.tcl) routes in a session where the other
-# nets are special wires, against which the router keeps no corner spacing
-# or end-of-line rule. For the patch's 96 nets its checker then found 36
-# held nets in the way, and neither showing those to the router as plain
-# wires (three more attempts) nor routing them again cleared it. Here the
-# patch's nets are routed globally in the routed database itself and in
-# detail over the standing wires, which the router sees with every rule;
-# the guides of every other net are cleared, so it routes only these. Every
-# net's wires are then compared with the base's, and the nets that the
-# router moved besides the listed ones are reported.
+# The patch's cells go into the routed database inside an incremental
+# global route, whose end gives guides to the nets that the patch changed.
+# Every other net keeps the guides that the base's detailed route saved.
+# Every signal and clock wire is then taken out and the whole block is
+# routed in detail again on those guides, as the base was. Routing the
+# patch's nets alone, in a scratch session against held wires or over the
+# standing wires, did not route clean here: the record of route-11 gives the
+# attempts. Every net's wires are compared with the base's, and the clock
+# nets whose wires changed are counted.
 
 source [file join [file dirname [info script]] .. flow setup.tcl]
 source $flow_dir/report.tcl
@@ -43,70 +43,36 @@ foreach name [split [string trim [read $handle]] \n] {
     }
 }
 close $handle
-
-# A pin that an earlier attempt left without an access point (DRT-1231), as
-# an ECO's router can on nets that it was not given: its net and the nets
-# with wires within a micron of it are routed again too, on their guides
-set covering 0
-if {[file exists $prefix.blocked]} {
-    source $flow_dir/eco_nets.tcl
-    set boxes {}
-    set margin [$block getDbUnitsPerMicron]
-    set blocked_file [open $prefix.blocked]
-    foreach pin_name [split [string trim [read $blocked_file]] \n] {
-        set separator [string last / $pin_name]
-        set inst [$block findInst [string range $pin_name 0 $separator-1]]
-        if {$inst eq "NULL"} {
-            error "patch route: blocked pin $pin_name: no such instance"
-        }
-        set iterm [$inst findITerm [string range $pin_name $separator+1 end]]
-        if {$iterm eq "NULL"} {
-            error "patch route: blocked pin $pin_name: no such pin"
-        }
-        if {[$iterm getNet] ne "NULL"} {
-            dict set listed [[$iterm getNet] getName] 1
-        }
-        set box [$inst getBBox]
-        lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-            [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-    }
-    close $blocked_file
-    foreach net [covering_nets $block $boxes {M1 M2 M3 M4} $listed] {
-        dict set listed [$net getName] 1
-        incr covering
-    }
-}
-puts "patch route: [dict size $listed] nets to route, $covering of them around blocked pins"
 dict for {name -} $listed {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
+    if {[$block findNet $name] eq "NULL"} {
         error "patch route: listed net $name is not in the database"
-    }
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
     }
 }
 global_route -end_incremental
 step_done "global route"
 
+# Every wire out, every guide kept
+set destroyed 0
 set unguided {}
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
         continue
     }
-    if {[dict exists $listed [$net getName]]} {
-        if {![llength [$net getGuides]]} {
-            lappend unguided [$net getName]
-        }
-    } else {
-        $net clearGuides
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2 && ![llength [$net getGuides]]} {
+        lappend unguided [$net getName]
     }
 }
+puts "patch route: [dict size $listed] patch nets, wires of $destroyed nets taken out"
 if {[llength $unguided]} {
-    error "patch route: [llength $unguided] listed nets have no global route, for example [lrange $unguided 0 4]"
+    error "patch route: [llength $unguided] nets have no guides, for example [lrange $unguided 0 4]"
 }
 
-detailed_route -output_drc $prefix.route.drc.rpt -droute_end_iter 30 -drc_report_iter_step 5 -verbose 1
+detailed_route -output_drc $prefix.route.drc.rpt -droute_end_iter 30 -drc_report_iter_step 5 \
+    -save_guide_updates -verbose 1
 step_done "detailed route"
 if {[file size $prefix.route.drc.rpt] > 0} {
     error "patch route: detailed routing left violations: see $prefix.route.drc.rpt"
@@ -159,12 +125,12 @@ foreach net [$block getNets] {
     }
 }
 set lines {}
-lappend lines [format "ECO route nets routed %14d" [dict size $listed]]
-lappend lines [format "ECO route nets with new wires %6d" $rerouted]
-lappend lines [format "ECO route other nets moved %9d" [llength $moved]]
-lappend lines [format "ECO route nets as frozen %11d" $same]
-lappend lines [format "ECO route clock nets as frozen %5d of %d" $clock_same $clock_nets]
-lappend lines [format "ECO route fillers added %12d" $fillers_added]
+lappend lines [format "ECO route patch nets %16d" [dict size $listed]]
+lappend lines [format "ECO route patch nets rerouted %7d" $rerouted]
+lappend lines [format "ECO route other nets moved %10d" [llength $moved]]
+lappend lines [format "ECO route nets as in the base %7d" $same]
+lappend lines [format "ECO route clock nets as in the base %d of %d" $clock_same $clock_nets]
+lappend lines [format "ECO route fillers added %13d" $fillers_added]
 set report [open $prefix.route.txt w]
 puts $report [join $lines \n]
 close $report
