@@ -162,7 +162,7 @@ $(STAMPS)/route_extract: $(BUILD)/5_route.odb flow/setup.tcl flow/report.tcl flo
 ECO_STAGE_START ?= 5_2_patch
 $(STAMPS)/eco: $(BUILD)/$(ECO_STAGE_START).odb $(BUILD)/$(ECO_STAGE_START).spef flow/setup.tcl flow/report.tcl flow/eco.tcl flow/eco_nets.tcl \
 		flow/eco_repair.tcl flow/eco_route.tcl flow/extract.tcl eco/setup.tcl eco/place.tcl eco/repair.tcl eco/route.tcl eco/held.tcl \
-		eco/figures.tcl $(SDC) FORCE
+		eco/figures.tcl eco/clock_trim.txt $(SDC) FORCE
 	$(stamp)
 
 $(STAMPS)/final: $(BUILD)/5_3_eco.odb flow/setup.tcl flow/report.tcl flow/finish.tcl flow/extract.tcl FORCE

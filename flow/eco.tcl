@@ -103,6 +103,41 @@ dict for {key value} $before {
     puts [format "ECO before %-18s %s" $key $value]
 }
 
+# Clock trims (eco/clock_trim.txt): clock buffers given another drive at
+# their own origin, each with its reason in that file. A trim that a round
+# before has made is left as it is; a smaller footprint leaves fillers' room
+# that the routing step fills, and the nets of a trimmed buffer are routed
+# again like those of any resized cell.
+set trim_lines {}
+set trim_file [open $root_dir/eco/clock_trim.txt]
+foreach line [split [read $trim_file] \n] {
+    regsub {#.*$} $line {} line
+    if {[string trim $line] eq ""} {
+        continue
+    }
+    if {[llength $line] != 2} {
+        error "ECO: unparsed clock trim line: $line"
+    }
+    lassign $line trim_name trim_master
+    set trim_inst [$block findInst $trim_name]
+    if {$trim_inst eq "NULL" || [$db findMaster $trim_master] eq "NULL"} {
+        error "ECO: clock trim $trim_name to $trim_master: no such instance or master"
+    }
+    set trim_before [[$trim_inst getMaster] getName]
+    if {$trim_before eq $trim_master} {
+        continue
+    }
+    set trim_net [[$trim_inst findITerm Y] getNet]
+    if {$trim_net eq "NULL" || [$trim_net getSigType] ne "CLOCK"} {
+        error "ECO: clock trim $trim_name drives no clock net"
+    }
+    replace_cell [get_cells $trim_name] $trim_master
+    lappend trim_lines "ECO clock trim $trim_name: $trim_before -> $trim_master"
+}
+close $trim_file
+puts [join $trim_lines \n]
+step_done "clock trims"
+
 # Slew and capacitance: the faster twin of each violating net's driver,
 # then sizing in place
 set first_electrical [llength [electrical_violators]]
@@ -193,7 +228,7 @@ check_placement
 
 # Figures of the repair, with the estimated parasitics of the changed nets
 set after [stage_figures]
-set lines [concat $resized_lines $buffer_lines $hold_lines $metal_free_lines]
+set lines [concat $trim_lines $resized_lines $buffer_lines $hold_lines $metal_free_lines]
 dict for {kind count} $counts {
     lappend lines [format "ECO cells %-26s %10d" $kind $count]
 }
