@@ -88,11 +88,15 @@ add.
 =================  ==========================  ==========================  =================
 design             VDD: worst drop             VSS: worst drop             left to the top
 =================  ==========================  ==========================  =================
-frozen, route-10   1.77% (12.4 mV), at a       1.62% (11.3 mV), at a       0.73% of the
+frozen, route-11   1.76% (12.4 mV), at a       1.62% (11.3 mV), at a       0.74% of the
                    protection bank macro       bundle store macro          supply on VDD
                    (151.4, 235.0 um)           (30.8, 48.4 um)
-ECO, eco-07        1.77% (12.4 mV)             1.62% (11.4 mV)             0.73% of the
+ECO, eco-08        1.77% (12.4 mV)             1.62% (11.4 mV)             0.73% of the
                                                                            supply on VDD
+release 1.2:       1.77% (12.4 mV)             1.62% (11.3 mV)             0.73% of the
+route-10                                                                   supply on VDD
+release 1.2:       1.77% (12.4 mV)             1.62% (11.4 mV)             0.73% of the
+eco-07                                                                     supply on VDD
 release 1.1:       1.92% (13.5 mV)             1.76% (12.3 mV)             0.58% of the
 route-07                                                                   supply on VDD
 release 1.1:       1.77% (12.4 mV)             1.63% (11.4 mV)             0.73% of the
@@ -100,13 +104,13 @@ eco-04                                                                     suppl
 =================  ==========================  ==========================  =================
 
 The figures are sign-off's ``ir`` check on each design's final database, at the workload's
-power (94.39 mW at TT in route-10, at the powers that the statement of work gives the macros;
-94.46 mW in eco-07). Both sign-off configurations name their extraction rules and LEFs,
-so route-10's and eco-07's figures stand on the same sheet resistance of M8 and M9, 0.336 and
+power (94.31 mW at TT in route-11, at the powers that the statement of work gives the macros;
+94.39 mW in eco-08). Both sign-off configurations name their extraction rules and LEFs,
+so the figures of releases 1.2 and 1.3 stand on the same sheet resistance of M8 and M9, 0.336 and
 0.356 ohm a square, on which the pads feed the grid; the frozen configuration of release 1.1
 named neither and its check took 0.401 for both, which is why route-07's figure reads 0.15
 points higher. The top should budget the figure of the design that it integrates on the
-extraction rules' resistance, 1.77% for route-10 or eco-07, since that is the resistance that
+extraction rules' resistance, 1.76% for route-11 or 1.77% for eco-08, since that is the resistance that
 the block's timing is extracted with; a top that keeps release 1.1's route-07 budgets 1.92%.
 
 
@@ -138,13 +142,17 @@ Clock insertion delay
 The top balances its clocks to the block's registers with these delays, from the ``clk`` and
 ``pclk`` pins to the registers' clock pins, measured by the project's check_targets on the
 block's own final extraction (SPEF at SS and FF). The clock pins other than the registers',
-the macros' among them, see 292.8 ps at SS and 186.4 ps at FF at the earliest in route-10
-(293.8 and 187.0 ps in eco-07, whose clock wires are route-10's, under the updated kit's
+the macros' among them, see 311.3 ps at SS and 199.3 ps at FF at the earliest in route-11
+(312.3 and 200.3 ps in eco-08, whose clock wires are route-11's, under the updated kit's
 capacitance), since each macro is clocked one buffer level ahead of the registers around it.
 
 ================  =====  ==========================  ==========================
 design            clock  SS: mean (range)            FF: mean (range)
 ================  =====  ==========================  ==========================
+frozen, route-11  clk    393.3 ps (372.8 to 438.1)   245.2 ps (228.8 to 283.7)
+frozen, route-11  pclk   104.5 ps (101.1 to 107.1)   59.6 ps (56.8 to 61.8)
+ECO, eco-08       clk    395.1 ps (374.0 to 441.1)   246.3 ps (229.4 to 285.6)
+ECO, eco-08       pclk   104.7 ps (101.3 to 107.5)   59.8 ps (56.9 to 62.0)
 frozen, route-10  clk    403.0 ps (376.0 to 450.9)   251.7 ps (233.3 to 280.2)
 frozen, route-10  pclk   104.2 ps (102.1 to 106.5)   59.3 ps (57.4 to 61.3)
 ECO, eco-07       clk    405.0 ps (377.2 to 453.5)   252.8 ps (234.1 to 281.6)
@@ -155,8 +163,9 @@ ECO, eco-04       clk    395.6 ps (372.3 to 442.8)   246.6 ps (229.3 to 287.1)
 ECO, eco-04       pclk   104.8 ps (101.3 to 107.3)   59.8 ps (56.9 to 61.8)
 ================  =====  ==========================  ==========================
 
-route-07 and eco-04 are release 1.1's. The clk tree misses the plan's 300 ps and 40 ps (the
-spread is 74.9 ps at SS and 46.9 ps at FF in route-10, 76.2 and 47.5 ps in eco-07, 68.8 ps and
+route-10 and eco-07 are release 1.2's, route-07 and eco-04 release 1.1's. The clk tree misses
+the plan's 300 ps and 40 ps (the spread is 65.4 ps at SS and 54.9 ps at FF in route-11,
+67.1 and 56.2 ps in eco-08, 74.9 ps and 46.9 ps in route-10, 76.2 and 47.5 ps in eco-07, 68.8 ps and
 56.6 ps in route-07, 70.5 ps and 57.8 ps in eco-04, which keeps every clock wire of route-07 and
 differs only by the updated kit's capacitance); it
 is listed as open in the README. The port budgets count from the mean arrival, so a top that balances its
@@ -201,7 +210,7 @@ Scan
 
 The block has ``SCAN_CHAINS`` = 12 chains with ports ``scan_in[11:0]`` and ``scan_out[11:0]``
 on the south edge. Chains 0 to 10 hold the clk flops, 582 or 583 each, and chain 11 the 59 pclk
-flops (check_scan on route-10 and eco-07), and every chain shifts 647 bits in check_scan's flush. Each
+flops (check_scan on route-11 and eco-08), and every chain shifts 647 bits in check_scan's flush. Each
 clock gate's flops sit together on one chain, so that a shift rarely crosses from one branch of
 the clock tree into another. The chains are stitched by location
 after placement, so the RTL ties ``scan_out`` low and only the hand-off netlist has them
@@ -212,26 +221,24 @@ Scan data ports have 40% of the shift period outside the block.
 Hold margin for flat timing
 ---------------------------
 
-The block aims to keep at least 6 ps of hold slack at FF in both modes, since a flat run at a
-top read hold inside a block 4 to 6 ps worse than the block alone. route-10 keeps 5.9 ps, so a
-top that integrates it should time hold flat and allow for that 0.1 ps. Sign-off's worst hold
-slack:
+The block keeps at least 6 ps of hold slack at FF in both modes, since a flat run at a top
+read hold inside a block 4 to 6 ps worse than the block alone. Sign-off's worst hold slack:
 
 =================  ============  ============  ==================================================
 design             func, FF      shift, FF     worst path
 =================  ============  ============  ==================================================
-frozen, route-10   +5.9 ps       +5.9 ps       ``u_fill.inst_data[22]`` to
-                                               ``u_lookup.op_fields_held[37]``
-ECO, eco-07        +7.1 ps       +7.1 ps       ``u_fill.inst_data[20]`` to
-                                               ``u_lookup.op_fields_held[35]``
+frozen, route-11   +7.9 ps       +7.9 ps       ``fetch_page[5]`` to
+                                               ``u_lookup.request_page[5]``
+ECO, eco-08        +8.5 ps       +8.5 ps       ``fetch_page[5]`` to
+                                               ``u_lookup.request_page[5]``
 frozen, route-07   +11.0 ps      +11.0 ps      scan link ``u_protect`` bank 0 ``armed[136]`` to
                                                bank 1 ``stage_tag[3]/SI``
 ECO, eco-04        +12.0 ps      +12.0 ps      the same scan link as route-07's
 =================  ============  ============  ==================================================
 
 The early clock-to-output that the Liberty models leave out is 16.6 ps under the late one on
-``bundle_data[0]`` at SS (453.6 against the model's 470.2 ps in route-10's read-back) and 8.7 ps
-at FF, and 16.4 ps and 8.6 ps in eco-07's (456.7 against 473.0 ps at SS), so a top's hold check
+``bundle_data[0]`` at SS (436.6 against the model's 451.9 ps in route-11's read-back) and 8.1 ps
+at FF, and 15.3 ps and 8.0 ps in eco-08's (439.1 against 454.4 ps at SS), so a top's hold check
 on the block's outputs through the models is optimistic by that much; flat timing with the
 netlist and SPEF has no such gap.
 
@@ -239,11 +246,13 @@ netlist and SPEF has no such gap.
 Hand-off views
 --------------
 
-The views below are release 1.2's. ``make handoff`` writes the views of the frozen design (route-10) to ``build/grimma_tc/handoff/``
-and those of the kit-update ECO (eco-07) to ``build/grimma_tc_eco/handoff/``. Both sets were
-built and read back after the two designs' sign-off runs (runs/route-10-eco-stage.rst), within
-2 ps on every arc compared (12 arcs at SS and at FF for each). Release 1.1's views, of route-07
-and eco-04 and the RTL before the repairs, are those of runs/release-1.1.rst. Both sets come from the final routed
+The views below are release 1.3's. ``make handoff`` writes the views of the frozen design
+(route-11) to ``build/grimma_tc/handoff/`` and those of the kit-update ECO (eco-08) to
+``build/grimma_tc_eco/handoff/``. Both sets were built and read back after the two designs'
+sign-off runs (runs/route-11-patch.rst), within 2 ps on every arc compared (12 arcs at SS and at
+FF for each). Release 1.2's views, of route-10 and eco-07, are those of runs/release-1.2.rst,
+and release 1.1's, of route-07 and eco-04 and the RTL before the repairs, those of
+runs/release-1.1.rst. Both sets come from the final routed
 database and the final extraction of their design, and the ECO's timing models are written with
 the updated kit's Liberty. Until the ECO has finished, ``make handoff HANDOFF_DESIGNS=grimma_tc``
 builds the frozen design's views alone. Each folder holds a ``manifest.txt`` with the checksum of

@@ -606,6 +606,14 @@ kit-update ECO's methods and code, and moves no standing cell:
   or what it had;
 - setup under 32 ps at SS: threshold swaps alone, after the new cells.
 
+Before these, the first round gives each clock buffer listed in ``eco/clock_trim.txt`` the drive
+listed there, at its own origin; the file gives each trim's reason. It lists one, the leaf
+buffer of ``u_fetch_queue.bundle_data[146]``, the only register on its leaf, which the patch's
+routing left 1.4 ps ahead of every other register of ``clk``, so that it alone set the low end
+of the tree's spread; BUFx4 in place of BUFx12 makes it 3.3 ps later, and the next register
+becomes the earliest (runs/route-11-patch). A trimmed buffer's nets are routed again with the
+round's other changes.
+
 Only the fillers under new or grown cells are taken out. The repair session never ends its
 incremental global route, so its database keeps every standing wire. The nets of new and
 resized cells are then routed in a scratch session read from DEF, where every other net is
@@ -715,13 +723,14 @@ fails.
 sites nearest the pins that it joins, in the fillers or in the sites of the removed cells, so
 no standing cell moves. ``eco/patch_route.tcl`` makes these edits inside an incremental global
 route on the base's database, so that only the nets whose pins changed get new global routes,
-and clears the guides of every other net before detailed routing. The router then routes the
-patch's nets over the standing wires and sees every rule against them, which the held-route
-step's scratch session does not (Routing the changes): for the patch's 96 nets its checker
-found 36 held nets in the way, and further attempts did not clear them. A pin that the router
-leaves without an access point (DRT-1231) has its net and the nets within a micron of it routed
-again in the next attempt. Every net's wires are compared with the base's, and the nets that
-the router moved besides the patch's are counted. The eco stage then repairs the patched
+and every other net keeps the guides that the base's detailed route saved. It then takes every
+signal and clock wire out and routes the whole block again in detail on those guides, as the
+base was routed, with the same settings. The patch's nets alone are not routed into the
+standing wiring: the held-route step's scratch session keeps no corner spacing or end-of-line
+rule against held wires (Routing the changes), and the detailed router, routing a few hundred
+nets over the standing wires, left scan pins without an access point (DRT-1231). Every net's
+wires are compared with the base's, and the nets and clock nets whose wires changed are
+counted. The eco stage then repairs the patched
 database on its extraction like any routed database.
 
 The kit update as applied
@@ -827,19 +836,18 @@ rebuilt route-07 and eco-04 byte for byte (the GDS's and SPEF's time stamps apar
 ended SIGNOFF PASS, ``signoff run --release`` ended SIGNOFF PASS for both, and ``make
 handoff`` built and read back both sets of views (runs/release-1.1).
 
-route-10 (runs/route-10-eco-stage) is the frozen layout that the repository now builds, and
-eco-07 (runs/eco-07-kit-update) its kit-update ECO; both end SIGNOFF PASS. They carry the
+route-11 (runs/route-11-patch) is the frozen layout that the repository now builds, and
+eco-08 (runs/eco-08-kit-update) its kit-update ECO; both end SIGNOFF PASS. They carry the
 repaired RTL of commit c6932db (a core reset sets the scrub-done flag, the APB answer stays
-held through a clk reset, the scrub's slot rate, and the counters' event registers reset),
-laid out by route-08's flow from a clean checkout through detailed routing (route-09,
-runs/route-09-repairs), with the eco stage of commit a872459: its held-route checker reads the
-router's escaped net names, and its repair buffers the far loads of a net whose slew the wire
-sets rather than sizing the net's driver. route-08 (runs/route-08-hold), of the RTL before the
-repairs, replaced route-07's 4,957 hold buffers by 1,998 with 15 ps of hold at global routing
-and the eco stage's delay cells; route-10 keeps that method. Release 1.2 is route-10 and
-eco-07: a clean checkout of a872459 rebuilt both byte for byte, and ``signoff run --release``
-ended SIGNOFF PASS for both (runs/release-1.2). Release 1.1 (route-07 and eco-04) has the RTL of
-8629706, without the repairs.
+held through a clk reset, the scrub's slot rate, and the counters' event registers reset) as a
+functional patch of route-08 (runs/route-08-hold), the layout of the RTL before the repairs,
+whose floorplan, placement and clock tree they keep (The repairs as a functional patch). route-08
+replaced route-07's 4,957 hold buffers by 1,998 with 15 ps of hold at global routing and the eco
+stage's delay cells. Release 1.3 is route-11 and eco-08 (runs/release-1.3). Release 1.2 is
+route-10 and eco-07 (runs/release-1.2): the same repaired RTL laid out afresh by route-08's flow
+(route-09, runs/route-09-repairs), whose eco stage left hold at FF at +5.9 ps and whose new
+clock tree was slower and wider (403.0 and 74.9 ps at SS); a checkout of a872459 rebuilds it.
+Release 1.1 (route-07 and eco-04) has the RTL of 8629706, without the repairs.
 
 route-06 (flow of commit 0b3d515) was the ECO's first start (runs/eco-02); it was not signed
 off, on the slew of one scan-enable net.

@@ -53,6 +53,10 @@ route-10  42,378 cells    routed, streamed     +36.8     0    +5.9    0         
 eco-07    42,378 cells    ECO, signed off      +8.7      0    +7.1    0         0    44,045   6,493 um2
 rel-1.2   42,378 cells    both, released       +36.8     0    +5.9    0         0    44,043   6,492 um2
           (ECO)           ECO, released        +8.7      0    +7.1    0         0    44,045   6,493 um2
+route-11  42,378 cells    routed, streamed     +32.2     0    +7.9    0         0    43,767   6,465 um2
+eco-08    42,378 cells    ECO, signed off      +5.4      0    +8.5    0         0    43,769   6,465 um2
+rel-1.3   42,378 cells    both, released       +32.2     0    +7.9    0         0    43,767   6,465 um2
+          (ECO)           ECO, released        +5.4      0    +8.5    0         0    43,769   6,465 um2
 ========  ==============  ===================  ========  ===  ======  ========  ===  =======  ===========
 
 Records:
@@ -128,5 +132,10 @@ Records:
 - release-1.2.rst: route-10 and eco-07 rebuilt byte for byte from a clean checkout at commit
   a872459, and the release runs of both.
 - route-11-patch.rst: route-08's layout rebuilt as the base, the repairs as a functional patch
-  proved equal to the repaired synthesis, and the patch's routing, which the held-route step
-  could not finish and which is routed over the standing wires.
+  proved equal to the repaired synthesis, the patch's routing (neither the held-route step nor
+  routing over the standing wires finished it, so the block is routed again on the base's
+  guides), the clock trim of one leaf buffer, the eco stage's two rounds, SIGNOFF PASS and the
+  hand-off views of route-11 and eco-08 (layout in route-11-layout.png).
+- eco-08-kit-update.rst: the kit-update ECO on route-11, 11 banned instances swapped, SIGNOFF
+  PASS, and the before-and-after table against eco-05 and eco-07.
+- release-1.3.rst: route-11 and eco-08, the runs that made them and their release runs.
