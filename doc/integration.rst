@@ -231,12 +231,20 @@ frozen, route-11   +7.9 ps       +7.9 ps       ``fetch_page[5]`` to
                                                ``u_lookup.request_page[5]``
 ECO, eco-08        +8.5 ps       +8.5 ps       ``fetch_page[5]`` to
                                                ``u_lookup.request_page[5]``
+frozen, route-10   +5.9 ps       +5.9 ps       ``u_fill.inst_data[22]`` to
+                                               ``u_lookup.op_fields_held[37]``
+ECO, eco-07        +7.1 ps       +7.1 ps       ``u_fill.inst_data[20]`` to
+                                               ``u_lookup.op_fields_held[35]``
 frozen, route-07   +11.0 ps      +11.0 ps      scan link ``u_protect`` bank 0 ``armed[136]`` to
                                                bank 1 ``stage_tag[3]/SI``
 ECO, eco-04        +12.0 ps      +12.0 ps      the same scan link as route-07's
 =================  ============  ============  ==================================================
 
-The early clock-to-output that the Liberty models leave out is 16.6 ps under the late one on
+route-10 and eco-07 are release 1.2's, route-07 and eco-04 release 1.1's. route-10 keeps 5.9
+ps, under the 6 ps, so a top that integrates release 1.2's frozen design times hold flat and
+allows for that 0.1 ps.
+
+The early clock-to-output that the Liberty models leave out is 15.3 ps under the late one on
 ``bundle_data[0]`` at SS (436.6 against the model's 451.9 ps in route-11's read-back) and 8.1 ps
 at FF, and 15.3 ps and 8.0 ps in eco-08's (439.1 against 454.4 ps at SS), so a top's hold check
 on the block's outputs through the models is optimistic by that much; flat timing with the
